@@ -29,8 +29,10 @@ rc   = "min"
 [limits]
 ir_drop_pct = 1.6
 
+# The bond pads, and so the chip's ports, stand on TopMetal2 by the kit's pad
+# construction, so signal routing is held to Metal1 to Metal5 by its wire
+# length on the two top metals rather than by routing.top_layer.
 [routing]
-top_layer        = "Metal5"
 top_supply_layer = "TopMetal2"
 
 # filled and seal-ringed GDS
@@ -109,3 +111,17 @@ max    = 117
 [[goal]]
 figure = "bench_decoded_calls"
 min    = 128
+
+# signal routing on Metal1 to Metal5
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max    = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max    = 0
+
+# outline at RTL freeze, 3367 x 2054 um from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 6915818
