@@ -108,5 +108,34 @@ D1    With four branches into each of 16 states and four         A 16-state rate
 D2    The first layout overflowed its global route at the        Gaps of 60 um, halos of 30 um at the macro sides, with the  ``runs/layout_first.rst``; global
       mouths of the 40 um routing gaps, where the wires between  row plan and the 56% starting utilization kept: the core    route of every layout
       channel E and band M turn along the macro pin edges;       grows by 60 um in width, and global-route slack went from
-      global-route slack was -4.2 ns (TNS -56 ns)                -4.2 to -0.39 ns
+      global-route slack was -4.2 ns (TNS -56 ns)                -4.2 to -0.39 ns. The global route still overflowed (3.3%
+                                                                 of the die over capacity in run F), see E5
+====  =========================================================  ==========================================================  ==================================
+
+4 Review of the changes during design
+=====================================
+
+Changes D1 and D2 were reviewed against the requirements, the specification and this table alone, by working concrete
+cases through them. The findings are listed below with the change that followed and the test or run that covers it.
+
+====  =========================================================  ==========================================================  ==================================
+No.   Failing case                                               Fix                                                         Covered by
+====  =========================================================  ==========================================================  ==================================
+E1    Both generators of D1 have bits 0 and 4 set, so the two    The code bits are Gray-mapped onto the subsets,             model test ``test_free_distance``
+      branches out of a state carry subsets ``k`` and ``k xor    ``k = 2 y1 + (y1 xor y0)`` (specification 3.3, change C1   (5 on the direct map, 11 on the
+      3``, which are neighbours on the level line. The free      in 9.2): the branches of a state carry subsets two apart,   Gray map); ``test=workload`` and
+      squared distance was 5 level spacings, against 11 for the  and the free squared distance is 11                         ``test=bits6`` against the
+      best 16-state code                                                                                                     regenerated model vectors
+E2    With ``mask[0]`` = 1 the codes 0x00 and 0x80 both stand   ``mask[0]`` must be 0 (specification 3.2, interface        model test
+      for level 0, in subsets 0 and 3, so a pair of branches     section on per-call words). The limits case keeps random    ``test_level_zero_is_not_permitted``
+      into one state can cost nothing and the decision between   configuration words, so the RTL stays bit-exact with the    on every line case
+      them is arbitrary                                          model there too
+E3    The die in specification 9.1 did not follow from its       The derivation names the core corner at 362.88 um, the      floorplan step of every layout
+      derivation: core plus 720 um is 3363.84 x 2050.56 um,      next multiple of the 30.24 um grid of sites, rows and       (``flow/floorplan.tcl`` prints
+      not 3367 x 2054 um                                         tracks, and the rounding up to whole microns                the outline)
+E4    Starting utilization is 55.5%, not 56%: the core rounds    None. The outline was fixed at RTL freeze and is a limit    ``make check-physical`` (within one
+      up to 352 rows, where 351 rows would give 56.05%           of the specification since, so the core keeps 352 rows.     point of 56%)
+                                                                 The half point is the rounding up to whole rows
+E5    D2 left the global route over capacity and its setup       Listed open until a layout's global route has no overflow  ``runs/`` records of the layouts
+      negative, which the table did not say                      (the D2 row now says so)
 ====  =========================================================  ==========================================================  ==================================

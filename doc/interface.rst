@@ -188,7 +188,8 @@ the units. A broadcast writes its 128 words one host cycle at a time, and its ti
 ====================
 
 Word 2 of M1 holds the call's configuration. Words 0 and 1 hold the level mask (section 3.2 of the specification), with
-bit ``i`` of the mask permitting the levels ``+mag(i)`` and ``-mag(i)``.
+bit ``i`` of the mask permitting the levels ``+mag(i)`` and ``-mag(i)``. Bit 0 must be written 0, since both codes of
+index 0 stand for level 0.
 
 =======  ==================  =============================================================================
 Bits     Field               Meaning

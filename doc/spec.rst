@@ -103,7 +103,9 @@ precoder state (``z1``, ``z2``) from M1.
 
 The permitted levels are ``+mag(i)`` and ``-mag(i)`` for every ``i`` with ``mask[i] = 1``. With ``r`` the number of set
 mask bits below ``i``, level ``+mag(i)`` (code ``{0, i}``) belongs to subset ``r mod 4`` and ``-mag(i)`` (code
-``{1, i}``) to subset ``(3 - r) mod 4``, so that neighbouring levels across zero fall in consecutive subsets. The nearest
+``{1, i}``) to subset ``(3 - r) mod 4``, so that neighbouring levels across zero fall in consecutive subsets.
+``mask[0]`` must be 0. Because ``mag(0) = 0``, the codes 0x00 and 0x80 would otherwise be one level in the two subsets
+0 and 3, and the decision between them would carry no information. The nearest
 level of each subset is found by visiting ``i`` from 0 to 127 and, for each permitted ``i``, the positive level before the
 negative one. A candidate replaces the subset's best only if its distance ``|v - level|`` is strictly smaller. Each best
 starts at distance ``2^17 - 1`` and code ``0x00``.
@@ -126,11 +128,16 @@ estimator takes its step and adapt bit from there, one symbol later), writes the
 The client sends one coded bit ``x`` a symbol through a 16-state, rate-1/2 feedforward code with generators 23 and 35
 (octal). The two code bits select one of the four subsets, and the level within the subset carries the remaining data.
 The state holds the last four coded bits, ``s = x[n-1] + 2 x[n-2] + 4 x[n-3] + 8 x[n-4]``, and bit ``x`` moves it to
-``t = ((s << 1) | x) mod 16``. With the 5-bit register ``r = (s << 1) | x`` the branch carries subset
+``t = ((s << 1) | x) mod 16``. With the 5-bit register ``r = (s << 1) | x`` the code bits are
+``y1 = parity(r & 0b11101)`` and ``y0 = parity(r & 0b10011)``, and the branch carries subset
 
 .. code-block:: text
 
-   k(r) = 2 * parity(r & 0b11101) + parity(r & 0b10011)
+   k(r) = 2 * y1 + (y1 xor y0)
+
+The code bits are Gray-mapped onto the subsets, which follow each other along the level line (3.2). The two branches
+that leave a state, and the two that enter one, then carry subsets two apart, and the free squared distance of the code
+is 11 in units of the level spacing against 1 uncoded. With the direct map ``k = 2 y1 + y0`` it was 5.
 
 State ``t`` has the two predecessors ``s = (t >> 1) | (b << 3)`` for ``b = 0, 1``, both on input ``x = t & 1``.
 
@@ -480,9 +487,24 @@ Core                                 2643.84 x 1330.56 um   three macros, west s
                                                             area and keep-out high
 Channel heights E, M, V              90.7, 68.0, 68.0 um    rows shared 0.40, 0.30, 0.30 after the strips
 Die                                  3367 x 2054 um         core plus 360 um a side (seal ring 70, bond pad 70,
-                                                            pad cell 180, core ring 40)
+                                                            pad cell 180, core ring 40), the core corner moved
+                                                            up to 362.88 um (a multiple of the 30.24 um grid
+                                                            of sites, rows and tracks), rounded up to whole um
 Short edge needed                    1,920 um               2 x 140 + 2 x 180 + 16 x 80 for 16 pads
 Starting utilization                 55.5%                  on 1,015,154 um2 of rows, after rounding to rows
 ===================================  =====================  ==================================================
 
 The short edge of 2,054 um keeps the planned five rows, so the fallback arrangement of seven rows of two is not needed.
+
+9.2 Changes after freeze
+------------------------
+
+Each change to the frozen RTL is listed below with its reason. The reference model, the test vectors and the testbench
+follow every change, and the netlists are proved equal to the changed RTL.
+
+====  ===============================================================  ==================================================
+No.   Change                                                           Reason
+====  ===============================================================  ==================================================
+C1    The code bits are Gray-mapped onto the subsets (3.3), in the     Review finding E1 (Design Review, section 4): the
+      ACS, the traceback and the model                                 direct map gave a free squared distance of 5
+====  ===============================================================  ==================================================

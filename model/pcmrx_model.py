@@ -83,7 +83,9 @@ def next_state(state, bit):
 
 def branch_subset(state, bit):
     register = (state << 1) | bit
-    return 2 * parity(register & GENERATOR_HIGH) + parity(register & GENERATOR_LOW)
+    high = parity(register & GENERATOR_HIGH)
+    low = parity(register & GENERATOR_LOW)
+    return 2 * high + (high ^ low)
 
 
 def predecessor(state, select):

@@ -5,6 +5,7 @@
 
 import filecmp
 import os
+import re
 import sys
 import tempfile
 import unittest
@@ -80,9 +81,9 @@ class TrellisTests(unittest.TestCase):
     def test_fixed_entries(self):
         # register 0b00001 and 0b10000 give parities 1 and 1, register 0b00100 gives 1 and 0
         self.assertEqual(model.next_state(6, 1), 13)
-        self.assertEqual(model.branch_subset(0, 1), 3)
-        self.assertEqual(model.branch_subset(8, 0), 3)
-        self.assertEqual(model.branch_subset(2, 0), 2)
+        self.assertEqual(model.branch_subset(0, 1), 2)
+        self.assertEqual(model.branch_subset(8, 0), 2)
+        self.assertEqual(model.branch_subset(2, 0), 3)
         self.assertEqual(model.predecessor(13, 1), 14)
         self.assertEqual(model.predecessor(13, 0), 6)
         self.assertEqual(model.next_state(15, 0), 14)
@@ -101,6 +102,46 @@ class TrellisTests(unittest.TestCase):
         for state in range(16):
             self.assertNotEqual(model.branch_subset(state, 0), model.branch_subset(state, 1))
             self.assertNotEqual(model.predecessor_subset(state, 0), model.predecessor_subset(state, 1))
+
+    def test_free_distance(self):
+        # Subsets follow each other along the level line, so two levels of
+        # subsets one apart lie at least 1 spacing apart and two apart at
+        # least 2. Levels of one subset lie 4 spacings apart (16 squared).
+        def squared(first, second):
+            return 4 if (first - second) % 4 == 2 else (0 if first == second else 1)
+
+        best = 16
+        for start in range(16):
+            pending = [(squared(model.branch_subset(start, 0), model.branch_subset(start, 1)),
+                        model.next_state(start, 0), model.next_state(start, 1))]
+            settled = {}
+            while pending:
+                pending.sort()
+                distance, first, second = pending.pop(0)
+                if distance >= best:
+                    break
+                if first == second:
+                    best = distance
+                    break
+                if settled.get((first, second), best) <= distance:
+                    continue
+                settled[(first, second)] = distance
+                for bit_first in range(2):
+                    for bit_second in range(2):
+                        pending.append((distance + squared(model.branch_subset(first, bit_first),
+                                                           model.branch_subset(second, bit_second)),
+                                        model.next_state(first, bit_first),
+                                        model.next_state(second, bit_second)))
+        self.assertEqual(best, 11)
+
+    def test_level_zero_is_not_permitted(self):
+        # +mag(0) and -mag(0) are both 0, in subsets 0 and 3. The limits
+        # case writes random configuration words and is left out.
+        self.assertEqual(make_vectors.LINE_CONFIG["mask"] & 1, 0)
+        for name in sorted(set(make_vectors.CASES) - {"limits"}):
+            with open(os.path.join(make_vectors.CASES_FOLDER, name, "info.txt")) as handle:
+                mask = int(re.search(r"level mask\s+0x([0-9a-f]+)", handle.read()).group(1), 16)
+            self.assertEqual(mask & 1, 0, name)
 
     def test_four_steps_reach_every_state(self):
         for state in range(16):

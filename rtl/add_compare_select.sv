@@ -84,12 +84,14 @@ module add_compare_select
     // ------------------------------------------------------------------------
     // The branch from s into t carries subset k({s[3], t}). Both generators
     // include bit 4, so the branch from the second predecessor carries the
-    // complement of the first one's subset.
+    // first one's subset with its high bit inverted.
     localparam logic [4:0] GENERATOR_HIGH = 5'b11101;
     localparam logic [4:0] GENERATOR_LOW  = 5'b10011;
 
     function automatic logic [1:0] branch_subset(input logic [4:0] register);
-        return {^(register & GENERATOR_HIGH), ^(register & GENERATOR_LOW)};
+        logic high;
+        high = ^(register & GENERATOR_HIGH);
+        return {high, high ^ (^(register & GENERATOR_LOW))};
     endfunction
 
     // ------------------------------------------------------------------------
@@ -157,7 +159,7 @@ module add_compare_select
             sum_state_q <= '0;
         end else begin
             sum_q[0]    <= metric_q[{1'b0, add_state_q[3:1]}] + 16'(branch_metric[add_subset_q]);
-            sum_q[1]    <= metric_q[{1'b1, add_state_q[3:1]}] + 16'(branch_metric[~add_subset_q]);
+            sum_q[1]    <= metric_q[{1'b1, add_state_q[3:1]}] + 16'(branch_metric[{~add_subset_q[1], add_subset_q[0]}]);
             sum_state_q <= add_state_q;
         end
     end

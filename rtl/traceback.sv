@@ -140,7 +140,7 @@ module traceback
     assign selects              = survivor[15:0];
     assign select               = selects[state_q];
     assign branch               = {select, state_q};
-    assign subset               = {^(branch & GENERATOR_HIGH), ^(branch & GENERATOR_LOW)};
+    assign subset               = {^(branch & GENERATOR_HIGH), ^(branch & (GENERATOR_HIGH ^ GENERATOR_LOW))};
     assign unused_survivor_bits = ^survivor[31:16];
     assign step                 = symbol_q && !slot_cycle[0]
                                && slot_cycle >= CYCLE_STEP_FIRST && slot_cycle <= CYCLE_STEP_LAST;
