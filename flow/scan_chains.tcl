@@ -63,10 +63,13 @@ proc clock_root {net} {
     return $root
 }
 
-# Flops clocked through an inverter sample on the falling edge and must lead
-# their chain, ahead of every rising-edge flop. A synchronizer's first stage
-# may not end a chain: sync_2ff names it stage1_q, and in a reset_sync it is
-# the flop that feeds another flop of the same instance.
+# Flops clocked through an inverter sample on the falling edge. Every chain
+# starts and ends on a rising-edge flop, so scan_in and scan_out keep a whole
+# shift period against their 18 ns budgets, and a falling-edge flop inside a
+# chain takes a half-cycle path from the rising-edge flop before it. A
+# synchronizer's first stage may not end a chain: sync_2ff names it stage1_q,
+# and in a reset_sync it is the flop that feeds another flop of the same
+# instance.
 set flops         {}
 set falling       [dict create]
 set first_stage   [dict create]
@@ -121,8 +124,10 @@ if {$flop_count < $scan_chain_count} {
 # are chains. Each chain climbs the west half of its slice and comes down the
 # east half in stripes of serpentine order, so it starts and ends near the
 # south pads. Slices go to the chains in the order of their scan_in pads.
-# Within a chain the falling-edge flops lead and the clock domains follow one
-# another, so that a chain changes clock tree only a few times.
+# Within a chain the clock domains follow one another, so that a chain changes
+# clock tree only a few times, and the falling-edge flops keep their places in
+# their domain. The first rising-edge flop is then moved to the head, and the
+# last rising-edge flop that is not a synchronizer's first stage to the tail.
 set stripe [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set by_x   {}
 foreach item [lsort -integer -index 0 [lmap inst $flops {list [lindex [$inst getLocation] 0] $inst}]] {
@@ -164,21 +169,25 @@ for {set slice 0} {$slice < $scan_chain_count} {incr slice} {
 
     set ranked {}
     foreach inst $order {
-        set name [$inst getName]
-        lappend ranked [list [expr {[dict exists $falling $name] ? 0 : 1 + [lsearch $domain_order [dict get $domain $name]]}] $inst]
+        lappend ranked [list [lsearch $domain_order [dict get $domain [$inst getName]]] $inst]
     }
-    set order   [lmap item [lsort -integer -index 0 $ranked] {lindex $item 1}]
-    set leaders [lsearch -all -index 0 $ranked 0]
+    set order [lmap item [lsort -integer -index 0 $ranked] {lindex $item 1}]
 
-    for {set last [expr {[llength $order] - 1}]} {$last > [llength $leaders]} {incr last -1} {
-        if {![dict exists $first_stage [[lindex $order $last] getName]]} {
-            break
-        }
+    set first 0
+    while {$first < [llength $order] && [dict exists $falling [[lindex $order $first] getName]]} {
+        incr first
     }
-    if {$last != [llength $order] - 1} {
-        set tail  [lindex $order $last]
-        set order [concat [lreplace $order $last $last] [list $tail]]
+    set last [expr {[llength $order] - 1}]
+    while {$last > $first && ([dict exists $falling [[lindex $order $last] getName]]
+                              || [dict exists $first_stage [[lindex $order $last] getName]])} {
+        incr last -1
     }
+    if {$last <= $first} {
+        error "scan: slice $slice holds fewer than two rising-edge flops to start and end a chain"
+    }
+    set head  [lindex $order $first]
+    set tail  [lindex $order $last]
+    set order [concat [list $head] [lreplace [lreplace $order $last $last] $first $first] [list $tail]]
 
     dict set chains [lindex $pad_order $slice 0] $order
 }
@@ -211,26 +220,41 @@ dict for {chain order} [lsort -stride 2 -integer -index 0 $chains] {
         }
     }
 
+    set head [lindex $order 0]
     set tail [lindex $order end]
+    foreach edge_flop [list $head $tail] {
+        if {[dict exists $falling [$edge_flop getName]]} {
+            error "scan: chain $chain starts or ends on the falling-edge flop [$edge_flop getName]"
+        }
+    }
     if {[dict exists $first_stage [$tail getName]]} {
         error "scan: chain $chain ends on the synchronizer stage [$tail getName]"
     }
     lappend lengths [llength $order]
-    set lead     0
+    set lagging  0
+    set groups   0
     set changes  0
     set previous ""
+    set rising   1
     foreach inst $order {
         set name [$inst getName]
         if {[dict exists $falling $name]} {
-            incr lead
+            incr lagging
+            if {$rising} {
+                incr groups
+            }
+            set rising 0
+        } else {
+            set rising 1
         }
         if {$previous ne "" && [dict get $domain $name] ne $previous} {
             incr changes
         }
         set previous [dict get $domain $name]
     }
-    puts [format "scan: chain %d  %5d flops, %d falling-edge at its head, %d clock changes, ends on %s" \
-        $chain [llength $order] $lead $changes [$tail getName]]
+    puts [format "scan: chain %d  %5d flops, %d falling-edge in %d groups, %d clock changes" \
+        $chain [llength $order] $lagging $groups $changes]
+    puts "scan: chain $chain  head [$head getName], tail [$tail getName]"
 }
 
 set shortest [tcl::mathfunc::min {*}$lengths]
