@@ -8,6 +8,7 @@
 # scan, CHECK_PLACED_DEF everything else.
 
 source flow/settings.tcl
+source scripts/scan_trace.tcl
 
 set failures 0
 set checks   0
@@ -20,23 +21,6 @@ proc judge {passed message} {
         puts "check: FAIL  $message"
         incr ::failures
     }
-}
-
-proc load_layout {def} {
-    global tech_lef cell_lefs
-    if {![file readable $def]} {
-        error "check: cannot read $def"
-    }
-    set db [odb::dbDatabase_create]
-    odb::read_lef $db $tech_lef
-    foreach lef $cell_lefs {
-        odb::read_lef $db $lef
-    }
-    set chip [odb::read_def [$db getTech] $def]
-    if {$chip eq "NULL" || [$chip getBlock] eq "NULL"} {
-        error "check: cannot read $def"
-    }
-    return [$chip getBlock]
 }
 
 proc um {block value} {
@@ -381,135 +365,46 @@ foreach inst [$placed getInsts] {
 judge [expr {[llength $plain] == 0 && [dict size $scan_flops] > 0}] \
     "[dict size $scan_flops] scan flops and [llength $plain] flops without scan"
 
-# Chains are traced from scan_in through buffers, delay cells and inverter pairs to each SCD and on from the
-# flop's Q, until the net reaches the scan_out pad.
-proc scan_loads {net} {
-    set found {}
-    set nets [list [list $net 0]]
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets current]
-        lassign $current current inverted
-        foreach iterm [$current getITerms] {
-            set inst   [$iterm getInst]
-            set pin    [[$iterm getMTerm] getName]
-            set master [[$inst getMaster] getName]
-            if {$pin eq "SCD" && !$inverted} {
-                lappend found $iterm
-            } elseif {$pin eq "c2p" && !$inverted && [[$inst getMaster] isPad]
-                      && [string match scan_out* [[[$inst findITerm pad] getNet] getName]]} {
-                lappend found $iterm
-            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && $pin eq "A"} {
-                set out [[$inst findITerm X] getNet]
-                if {$out ne "NULL"} {
-                    lappend nets [list $out $inverted]
-                }
-            } elseif {[string match sg13g2_inv_* $master] && $pin eq "A"} {
-                # Timing repair may split a net with an inverter pair
-                set out [[$inst findITerm Y] getNet]
-                if {$out ne "NULL"} {
-                    lappend nets [list $out [expr {!$inverted}]]
-                }
-            }
-        }
-    }
-    return $found
-}
-
-proc pad_core_net {block port pin} {
-    set net [[$block findBTerm $port] getNet]
-    foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isPad]} {
-            return [[[$iterm getInst] findITerm $pin] getNet]
-        }
-    }
-    return "NULL"
-}
-
-proc is_falling {inst} {
-    global inverted_clocks
-    set net [[$inst findITerm CLK] getNet]
-    set name [$net getName]
-    if {![dict exists $inverted_clocks $name]} {
-        set inverted 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [string match sg13g2_inv_* [[[$iterm getInst] getMaster] getName]]} {
-                set inverted 1
-            }
-        }
-        dict set inverted_clocks $name $inverted
-    }
-    return [dict get $inverted_clocks $name]
-}
-set inverted_clocks [dict create]
-
-proc is_first_stage {inst} {
-    set name [$inst getName]
-    if {[regexp {stage1_q} $name]} {
-        return 1
-    }
-    if {[regexp {^(.*reset_sync)[./]} $name -> prefix]} {
-        foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-            set load [$iterm getInst]
-            if {$load ne $inst && [[$iterm getMTerm] getName] eq "D" && [string first $prefix [$load getName]] == 0} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
+# Every chain must start and end on a rising-edge flop, and no chain may end
+# on a synchronizer's first stage.
 set chained [dict create]
 set lengths {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set net    [pad_core_net $placed "scan_in\[$chain\]" p2c]
-    set length 0
-    set fault  ""
-    set seen_rising 0
-    set last   ""
-    while {$fault eq ""} {
-        if {$net eq "NULL"} {
-            set fault "an open net"
-            break
-        }
-        set loads [scan_loads $net]
-        if {[llength $loads] != 1} {
-            set fault "[llength $loads] scan loads on [$net getName]"
-            break
-        }
-        set iterm [lindex $loads 0]
-        set inst  [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "c2p"} {
-            set out_net [[[$inst findITerm pad] getNet] getName]
-            if {$out_net ne "scan_out\[$chain\]"} {
-                set fault "it ends on $out_net"
-            }
-            break
-        }
-        if {[dict exists $chained [$inst getName]]} {
-            set fault "[$inst getName] is in two chains or a loop"
-            break
-        }
-        dict set chained [$inst getName] $chain
-        if {[is_falling $inst]} {
-            if {$seen_rising} {
-                set fault "falling-edge [$inst getName] follows a rising-edge flop"
-            }
-        } else {
-            set seen_rising 1
-        }
-        set last $inst
-        incr length
-        set net [[$inst findITerm Q] getNet]
-    }
-    if {$fault eq "" && $last ne "" && [is_first_stage $last]} {
-        set fault "it ends on the synchronizer stage [$last getName]"
-    }
+    lassign [trace_chain $placed $chain chained] flops fault
+    set length [llength $flops]
     judge [expr {$fault eq "" && $length > 0}] \
         "chain $chain from scan_in\[$chain\] to scan_out\[$chain\]: $length flops[expr {$fault ne "" ? ", but $fault" : ""}]"
     lappend lengths $length
+    if {$length == 0} {
+        continue
+    }
+
+    set head [lindex $flops 0]
+    set tail [lindex $flops end]
+    set ends {}
+    if {[is_falling $head]} {
+        lappend ends "starts on the falling-edge [$head getName]"
+    }
+    if {[is_falling $tail]} {
+        lappend ends "ends on the falling-edge [$tail getName]"
+    }
+    if {[is_first_stage $tail]} {
+        lappend ends "ends on the synchronizer stage [$tail getName]"
+    }
+    set falling 0
+    foreach inst $flops {
+        incr falling [is_falling $inst]
+    }
+    judge [expr {[llength $ends] == 0}] \
+        [expr {[llength $ends] ? "chain $chain [join $ends {, }]"
+               : "chain $chain runs from rising-edge [$head getName] to rising-edge [$tail getName], $falling falling-edge between"}]
 }
-judge [expr {[dict size $chained] == [dict size $scan_flops]}] \
-    "[dict size $chained] of [dict size $scan_flops] scan flops are in a chain"
+set total 0
+foreach length $lengths {
+    incr total $length
+}
+judge [expr {$total == [dict size $scan_flops] && [dict size $chained] == [dict size $scan_flops]}] \
+    "chain lengths add to $total, [dict size $chained] of [dict size $scan_flops] scan flops are in a chain"
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest  [tcl::mathfunc::max {*}$lengths]
 judge [expr {$shortest > 0 && $longest <= (1.0 + $scan_balance) * $shortest}] \
