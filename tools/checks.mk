@@ -54,15 +54,23 @@ check-inputs:
 # -----------------------------------------------------------------------------
 # Scan shift on the netlist
 # -----------------------------------------------------------------------------
-# test_mode and scan_en high, clk at 40 ns. The bench counts each chain by a
-# marker and then compares random data at every scan_out.
+# test_mode and scan_en high, clk at 40 ns. The layout of the same stage
+# gives each chain's flop count and falling-edge groups. The bench finds each
+# chain by a marker, compares random data at every scan_out, and shows from
+# the pins that every chain starts and ends on a rising-edge flop.
 check-scan: check-inputs
 	@test -s "$(CHECK_NETLIST)" || { echo "check-scan: FAIL, no netlist $(CHECK_NETLIST)"; exit 1; }
+	@test -s "$(CHECK_DEF)" || { echo "check-scan: FAIL, no layout $(CHECK_DEF)"; exit 1; }
+	@CHECK_DEF=$(CHECK_DEF) CHECK_SCAN_ARGS=$(CHECK_DIR)/scan_chains.args \
+	    $(OPENROAD) -exit -no_init -no_splash scripts/scan_table.tcl > $(CHECK_DIR)/scan_table.log 2>&1 \
+	    && grep -q '^scan table: [0-9]* flops' $(CHECK_DIR)/scan_table.log \
+	    || { grep -E '^Error|^\[ERROR|^scan table' $(CHECK_DIR)/scan_table.log | head -10; \
+	         echo "check-scan: FAIL, no chain table from $(CHECK_DEF), see $(CHECK_DIR)/scan_table.log"; exit 1; }
 	@printf '%s\n' +define+FUNCTIONAL $(CHECK_MODELS) tb/bondpad_70x70.sv $(CHECK_NETLIST) tb/scan_shift_tb.sv \
 	    > $(CHECK_DIR)/scan.f
 	@flops=$$(grep -cE '$(CHECK_FLOP_CELLS)' $(CHECK_NETLIST)); \
 	$(CHECK_SIM) -f $(CHECK_DIR)/scan.f --top scan_shift_tb -nospecify +flops=$$flops \
-	    > $(CHECK_DIR)/scan.log 2>&1; \
+	    $$(cat $(CHECK_DIR)/scan_chains.args) > $(CHECK_DIR)/scan.log 2>&1; \
 	status=$$?; \
 	result=$$(grep -E '^scan: PASS' $(CHECK_DIR)/scan.log | sed 's/^scan: PASS, //'); \
 	if [ $$status -eq 0 ] && [ -n "$$result" ]; then \
