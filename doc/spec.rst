@@ -408,9 +408,12 @@ Synchronizers, clock gates, clock multiplexers, the clock inverter and reset syn
 
 Seven scan chains run from ``scan_in[6:0]`` to ``scan_out[6:0]`` and hold every flip-flop of all three domains, balanced
 within 5% of each other. The layout swaps the flip-flops for scan flip-flops and stitches the chains by location. Shift runs
-at 25 MHz on ``clk`` with ``test_mode`` = 1 and ``scan_en`` = 1. The nine falling-edge TDM flip-flops stand at the head of a
-chain, so the mixed edges shift correctly, and no chain ends on the first stage of a synchronizer. In the RTL the scan
-inputs drive nothing and the scan outputs are tied low.
+at 25 MHz on ``clk`` with ``test_mode`` = 1 and ``scan_en`` = 1. Every chain starts and ends on a rising-edge flip-flop, so
+``scan_in`` and ``scan_out`` have the whole 40 ns shift period around their 18 ns budgets, and no chain ends on the first
+stage of a synchronizer. The nine falling-edge TDM flip-flops keep their places by location inside a chain, each group of
+them behind a rising-edge flip-flop, from which it takes its bit half a shift cycle later. After every shift cycle such a
+group holds the bit of the rising-edge flip-flop ahead of it, so a chain of N flip-flops with G falling-edge groups loads
+and unloads in N - G shift cycles. In the RTL the scan inputs drive nothing and the scan outputs are tied low.
 
 7.2 MBIST
 ---------

@@ -271,15 +271,21 @@ the kind that sign-off runs. ``make bench-run TEST=NAME`` runs one. Logs and a r
 ============
 
 Three short checks of the project stand beside the testbench. ``make checks`` runs all three, and each was seen to
-fail on a planted fault (a broken or swapped chain link, a flop left without reset, too few decap cells).
+fail on a planted fault (a broken or swapped chain link, a chain that starts or ends on a falling-edge flip-flop, a flop
+left without reset, too few decap cells).
 
 ==================  ==================================================================================================
 Check               What it shows
 ==================  ==================================================================================================
 ``check-scan``      On the placed or final netlist with the kit's cell models, ``test_mode`` = 1 and ``scan_en`` = 1,
-                    ``clk`` at 40 ns: every chain passes a marker and random data from its ``scan_in`` to its
-                    ``scan_out``, and the chain lengths add up to the netlist's flip-flop count, which also shows that
-                    the falling-edge flip-flops lead their chain (6,334 flip-flops in 7 chains of 904 to 905)
+                    ``clk`` at 40 ns. The layout of the same stage gives each chain's flip-flop count and its groups
+                    of falling-edge flip-flops. Every chain passes a marker and random data from its ``scan_in`` to
+                    its ``scan_out`` twice, with the bits driven once after the falling edge and once after the rising
+                    edge, and ``scan_out`` is compared after both edges. The same shift length in both passes shows a
+                    rising-edge head, and a ``scan_out`` that changes only at the rising edge shows a rising-edge tail.
+                    Each chain must shift in its flip-flop count less its falling-edge groups, and the counts must add
+                    up to the netlist's flip-flop count (6,334 flip-flops in 7 chains of 904 to 905 on the placed
+                    layout of commit 4b87490)
 ``check-reset``     Four-state, on the RTL and on the netlist: with every clock running, ``rst_n`` low for 2 us and then
                     released, ``tdm_tx``, ``ring_sdo`` and ``alarm`` carry no X or Z for three idle frames
 ``check-physical``  On the layout: starting utilization within one point of 56% of the row area, decap cells at
