@@ -37,7 +37,7 @@ that gave it. Run S1 is the first whole sign-off run (`runs/signoff_first.rst`),
 | LVS | no violation | none | S1 |
 | Antennas | no violation | none | S1 |
 | Signal routing layers | Metal1 to Metal5 | core signals on Metal1 to Metal5; 37 port nets on TopMetal2 at their bond pads | S1 |
-| Scan chains | 7, within 5% | 7 chains of 904 to 905, shifted end to end | `make check-scan` |
+| Scan chains | 7, within 5% | 7 chains of 904 to 905, rising-edge heads and tails, shifted end to end | `make check-scan` |
 | MBIST | all 14 macros, simulated on the final netlist | 71,373 cycles, no fail, also on the final netlist | S1, bench `test=mbist` and gatesim |
 | Coverage | 90% of lines and branches | 99.5% and 99.2% | sign-off coverage of commit e01e5ba |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 | sign-off mutants of commit e01e5ba |
