@@ -64,13 +64,14 @@ puts "cts: $sync_cells synchronizer inputs get a $sync_hold_cell"
 # Constraints with the built tree
 # ----------------------------------------------------------------------------
 # Port budgets count from the registers' mean clock arrival once the tree
-# stands, so the mode constraints are read again.
-set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
-set_propagated_clock [all_clocks]
+# stands, so the mode constraints are read again, every mode at every corner.
+time_modes
+foreach hook $::env(STAGE_HOOKS) {
+    source $hook
+}
 
 # ----------------------------------------------------------------------------
-# Setup and hold repair, slow and fast corners
+# Setup and hold repair, every scene
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
@@ -91,6 +92,7 @@ report_clock_skew -digits 3
 report_clock_latency -digits 3
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3
+report_scenes
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3

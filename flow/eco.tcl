@@ -11,9 +11,6 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
-set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Placement before the round
@@ -73,11 +70,14 @@ proc reroute_changed {block before} {
 # ----------------------------------------------------------------------------
 # Timing repair on extracted parasitics
 # ----------------------------------------------------------------------------
-# Parasitics come from the extraction of the routed DEF, in a SPEF file.
-read_spef $::env(STAGE_SPEF)
+# Parasitics come from the extraction of the routed DEF, a SPEF file for
+# each corner.
+time_modes $::env(STAGE_SPEF)
+foreach hook $::env(STAGE_HOOKS) {
+    source $hook
+}
 puts "eco: before the repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_scenes
 
 # Cells that the repair leaves alone are locked while the new and resized
 # ones are legalized, so that only their nets are routed again.

@@ -3,12 +3,12 @@
 # Timing of a routed layout on extracted parasitics
 # ============================================================================
 
-set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
-set_propagated_clock [all_clocks]
-
-# Parasitics come from the extraction of the routed DEF, in a SPEF file.
-read_spef $::env(STAGE_SPEF)
+# Parasitics come from the extraction of the routed DEF, a SPEF file for
+# each corner.
+time_modes $::env(STAGE_SPEF)
+foreach hook $::env(STAGE_HOOKS) {
+    source $hook
+}
 
 # ----------------------------------------------------------------------------
 # Clocks
@@ -24,6 +24,7 @@ report_clock_latency -digits 3
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 -fields {cap slew fanout}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 -fields {cap slew fanout}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_scenes
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3

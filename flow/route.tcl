@@ -13,6 +13,11 @@ foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+time_modes
+foreach hook $::env(STAGE_HOOKS) {
+    source $hook
+}
+
 # ----------------------------------------------------------------------------
 # SRAM bands
 # ----------------------------------------------------------------------------
@@ -265,6 +270,7 @@ global_connect
 
 global_route -verbose -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt
 estimate_parasitics -global_routing
+report_scenes
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -max -digits 3

@@ -12,15 +12,12 @@ read_lef $tech_lef
 foreach lef $cell_lefs {
     read_lef $lef
 }
-# Stages from the clock tree on time and repair the slow and fast corners
-# together, the earlier ones the slow corner alone.
-if {[info exists ::env(STAGE_CORNERS)] && $::env(STAGE_CORNERS) eq "slow fast"} {
-    define_corners slow fast
-    foreach lib $slow_libs {
-        read_liberty -corner slow $lib
-    }
-    foreach lib $fast_libs {
-        read_liberty -corner fast $lib
+# Stages from the clock tree on read every corner's libraries, which their
+# scenes name. Delays outside a scene come from the last one read, the slow
+# corner.
+if {[info exists ::env(STAGE_CORNERS)] && $::env(STAGE_CORNERS) ne ""} {
+    foreach lib [concat $fast_libs $typ_libs $slow_libs] {
+        read_liberty $lib
     }
 } else {
     foreach lib $slow_libs {

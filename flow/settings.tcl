@@ -138,6 +138,75 @@ set clock_layers       Metal4-Metal5
 set route_layer_adjustments $layer_adjustments
 set rcx_rules          $platform_dir/rcx_patterns.rules
 
+# Capacitance of the extraction corners against nominal: sign-off reads the
+# slow corner with the kit's maximum and the fast one with its minimum
+# interconnect, 12% either side.
+set extraction_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc corner_spef {spef corner} {
+    return "[file rootname $spef].$corner.spef"
+}
+
+# ----------------------------------------------------------------------------
+# Timing scenes
+# ----------------------------------------------------------------------------
+# From the clock tree on, every mode is timed and repaired at every corner
+# in one session, one scene for each pair, as sign-off times them.
+set timing_modes   {func shift mbist}
+set timing_corners {slow fast typ}
+
+proc time_modes {{spef ""}} {
+    global timing_modes timing_corners extraction_cap_scale rc_script
+    set ::clock_tree_built 1
+    foreach mode $timing_modes {
+        set_mode $mode
+        read_sdc constraints/pcmrx_$mode.sdc
+        set_propagated_clock [all_clocks]
+    }
+    if {$spef ne ""} {
+        foreach corner $timing_corners {
+            read_spef -name $corner [corner_spef $spef $corner]
+        }
+    }
+    foreach mode $timing_modes {
+        foreach corner $timing_corners {
+            set parasitics [expr {$spef ne "" ? [list -spef $corner] : {}}]
+            define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs] {*}$parasitics
+            if {$spef eq ""} {
+                scaled_wire_rc $rc_script ${mode}_$corner [dict get $extraction_cap_scale $corner]
+            }
+        }
+    }
+    set_mode [lindex $timing_modes 0]
+}
+
+# The platform's wire values for estimates, with the corner's capacitance
+proc scaled_wire_rc {script scene scale} {
+    set file [open $script]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
+            continue
+        }
+        set index [lsearch -exact $arguments -capacitance]
+        if {$index >= 0} {
+            lset arguments [expr {$index + 1}] [expr {[lindex $arguments $index+1] * $scale}]
+        }
+        $command {*}$arguments -corner $scene
+    }
+    close $file
+}
+
+# Worst setup and hold slack of each scene
+proc report_scenes {} {
+    global timing_modes timing_corners
+    foreach mode $timing_modes {
+        foreach corner $timing_corners {
+            puts [format "scene: %-12s setup %8.3f ns  hold %8.3f ns" ${mode}_$corner \
+                [worst_slack -max -scene ${mode}_$corner] [worst_slack -min -scene ${mode}_$corner]]
+        }
+    }
+}
+
 set decap_cells        {sg13g2_decap_8 sg13g2_decap_4}
 set decap_share        0.055
 set antenna_diode      sg13g2_antennanp
