@@ -3,7 +3,9 @@
 # laypnr hook: timing as sign-off reads it
 # ============================================================================
 
-# Without it, laypnr's own delay model read a routed path 0.5 ns better than
-# the sign-off timer; with it, within 20 ps on the same parasitics.
-set_signoff_aim -plain
-set_joint_inputs 1
+# The aim is kept in the database, so it is ended in every stage. With
+# -plain on, cells behind resistive wires read up to 0.5 ns slower than in
+# sign-off, through the ohms inside the driver pins (-pins 1); with it off,
+# the worst 100 endpoints of every scene read within 9 ps of sign-off on
+# the same layout, port paths of shift mode within 63 ps.
+set_signoff_aim -off
