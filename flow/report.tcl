@@ -30,3 +30,16 @@ report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_tns -min -digits 3
 report_design_area
+
+# ----------------------------------------------------------------------------
+# Endpoint slacks of every scene
+# ----------------------------------------------------------------------------
+# Tables for the comparison with sign-off's own endpoint slacks
+foreach mode $timing_modes {
+    foreach corner $timing_corners {
+        foreach side {max min} {
+            report_checks -scene ${mode}_$corner -path_delay $side -format end -group_path_count 300 \
+                -endpoint_path_count 1 -sort_by_slack -digits 4 > $::env(STAGE_OUTPUT).${mode}_$corner.$side.end
+        }
+    }
+}
