@@ -13,14 +13,16 @@ foreach {layer adjustment} $layer_adjustments {
 # ----------------------------------------------------------------------------
 # First placement and scan chains
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -skip_io -density $place_density
+# The pads, and so every port, are fixed: -skip_io would turn off the timing
+# and routability aims.
+global_placement -timing_driven -density $place_density
 
 source flow/scan_chains.tcl
 
 # ----------------------------------------------------------------------------
 # Placement with the chains
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -skip_io -incremental -density $place_density
+global_placement -timing_driven -incremental -density $place_density
 
 # ----------------------------------------------------------------------------
 # Buffer trees and legal places

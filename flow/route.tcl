@@ -260,15 +260,18 @@ if {[catch {global_route -verbose -congestion_report_file $::env(STAGE_OUTPUT).c
     error "route: global route failed, detailed routing not started: $message"
 }
 
+# Only the nets that the repair touches are routed again, so that the other
+# routes, and the timing they gave, stay as they are.
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_connect
+global_route -end_incremental -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt
 
-global_route -verbose -congestion_report_file $::env(STAGE_OUTPUT).congestion.rpt
 estimate_parasitics -global_routing
 report_scenes
 report_worst_slack -max -digits 3
