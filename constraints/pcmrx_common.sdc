@@ -61,8 +61,16 @@ if {$sdc_mode eq "mbist"} {
 # -----------------------------------------------------------------------------
 # Board
 # -----------------------------------------------------------------------------
-# Every port is driven by a buffer and loaded with 10 pF on the board
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Every port is driven by a buffer and loaded with 10 pF on the board.
+# The hand-off timing models are written with the clock pins undriven
+# (sdc_timing_model set), because the model writer would otherwise count the
+# clock driver into every arc of the model.
+if {[info exists sdc_timing_model] && $sdc_timing_model} {
+    set driven_inputs [all_inputs -no_clocks]
+} else {
+    set driven_inputs [all_inputs]
+}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $driven_inputs
 set_load 10.0 [all_outputs]
 
 # The specification's port budgets count from the clock edge at the pin, so
