@@ -1,6 +1,6 @@
 # ============================================================================
 # handoff.tcl
-# Hand-off views of the final layout, one corner a session
+# Timing model of the final layout at one corner
 # ============================================================================
 
 source flow/settings.tcl
@@ -23,8 +23,11 @@ foreach lib $libs {
 }
 read_db $::env(HANDOFF_ODB)
 
+# The clock pins stay undriven in the model's constraints, because the model
+# writer counts a clock pin's driving cell into every arc.
+set sdc_timing_model 1
 set ::clock_tree_built 1
-read_sdc $::env(PNR_SDC)
+read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
 source $rc_script
 if {[info exists ::env(STAGE_HOOKS)]} {
@@ -34,20 +37,13 @@ if {[info exists ::env(STAGE_HOOKS)]} {
 }
 
 # ----------------------------------------------------------------------------
-# Parasitics and timing view
+# Parasitics and timing model
 # ----------------------------------------------------------------------------
-# The extraction rules hold one model, so each corner reads the same file.
+# Sign-off's own extraction of this corner
 read_spef $::env(HANDOFF_SPEF)
-file copy -force $::env(HANDOFF_SPEF) $folder/pcmrx_$corner.spef
-write_timing_model -library_name pcmrx_$corner -cell_name pcmrx_chip $folder/pcmrx_$corner.lib
+
+set library $::env(HANDOFF_LIBRARY)
+write_timing_model -library_name [file rootname [file tail $library]] -cell_name pcmrx_chip $library
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-
-# ----------------------------------------------------------------------------
-# Corner-free views, written once
-# ----------------------------------------------------------------------------
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $folder/pcmrx.lef
-    write_verilog -remove_cells [concat $fill_cells $decap_cells] $folder/pcmrx.v
-}
