@@ -210,7 +210,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         if {$source ni $sources} {
             lappend sources $source
         }
-        lappend elements [list $edge [expr {$polarity ? "-" : "+"}] [[$target getMaster] getName] $name]
+        lappend elements [list $edge [expr {$polarity ? "-" : "+"}] [[$target getMaster] getName] [string map {\\ ""} $name]]
         set net [[$target findITerm Q] getNet]
         if {$net eq "NULL"} {
             error "scan report: $name has no output net"
@@ -228,6 +228,15 @@ dict for {name reached} $scan_flops {
 }
 if {[llength $missed] > 0} {
     error "scan report: [llength $missed] scan flops in no chain, such as [lrange $missed 0 4]"
+}
+
+# Flip-flops that were never swapped stay outside the chains (the spare
+# cells' flip-flops). They are listed, not counted as an error.
+set outside {}
+foreach inst [$block getInsts] {
+    if {[dict exists $scan_flop_map [[$inst getMaster] getName]]} {
+        lappend outside [list [[$inst getMaster] getName] [string map {\\ ""} [$inst getName]]]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -250,6 +259,8 @@ puts $stream "  scan_out    valid 18 ns before the next rising edge of clk"
 puts $stream "  hold        tdm_fsync, tdm_rx, tdm_echo, ring_sdi and ring_load at fixed levels"
 puts $stream "  shift       one bit a period; falling-edge flops lead their chain"
 puts $stream "  order       position 1 is next to scan_in, the last is next to scan_out"
+puts $stream "  names       instances as in the netlist, without Verilog escapes"
+puts $stream "  outside     flip-flops in no chain, listed at the end"
 puts $stream ""
 puts $stream [format "chains %d flops %d" $scan_chain_count $total]
 dict for {chain figures} $summary {
@@ -257,6 +268,7 @@ dict for {chain figures} $summary {
     puts $stream [format "chain %d scan_in\[%d\] scan_out\[%d\] length %d falling %d inverting %s sources %s" \
         $chain $chain $chain $length $falling [expr {$polarity ? "yes" : "no"}] [join $sources ,]]
 }
+puts $stream [format "outside %d" [llength $outside]]
 dict for {chain elements} $chains {
     puts $stream ""
     puts $stream "chain $chain"
@@ -267,7 +279,13 @@ dict for {chain elements} $chains {
         puts $stream [format "%5d %s %s %-16s %s" $position {*}$element]
     }
 }
+puts $stream ""
+puts $stream "outside"
+puts $stream "# cell instance"
+foreach item [lsort -index 1 $outside] {
+    puts $stream [format "%-16s %s" {*}$item]
+}
 close $stream
 
 set lengths [lmap {chain figures} $summary {lindex $figures 0}]
-puts "handoff: $total scan flops in $scan_chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+puts "handoff: $total scan flops in $scan_chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], [llength $outside] flops outside"
