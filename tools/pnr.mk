@@ -279,25 +279,82 @@ $(PNR_DIR)/final_report.log: $(PNR_DIR)/8_finish.odb flow/report.tcl flow/macro_
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Timing views and parasitics are written one corner a session.
-HANDOFF_CORNERS := slow typ fast
+# Each corner is named as sign-off names it: the kit's corner, timed with
+# its own extraction (slow with maximum RC, typical nominal, fast minimum).
+HANDOFF_CORNERS  := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+HANDOFF_LOGS     := $(BUILD)/handoff_logs
+HANDOFF_SIGNOFF  := $(BUILD)/signoff/handoff
+HANDOFF_SPEF_DIR := $(HANDOFF_SIGNOFF)/parasitics
+HANDOFF_ODB      := $(PNR_DIR)/final.odb
+HANDOFF_SDC      := constraints/$(NAME)_func.sdc
+HANDOFF_MODES    := func shift mbist
+HANDOFF_DESIGN   := $(NAME).lef $(NAME).v $(NAME)_physical.v $(NAME)_scan.chains
+HANDOFF_ERRORS   := ^(Error|\[ERROR)
+HANDOFF_THREADS  ?= 4
 
-$(HANDOFF_DIR):
-	@mkdir -p $@
+# Settings of every hand-off session
+HANDOFF_ENV := PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) \
+               HANDOFF_SDC=$(HANDOFF_SDC) HANDOFF_SHIFT_SDC=constraints/$(NAME)_shift.sdc \
+               STAGE_HOOKS="$(PNR_HOOKS)"
 
-handoff: $(FINAL_DIR)/$(NAME).gds $(PNR_DIR)/final_report.log | $(HANDOFF_DIR)
-	@for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(PNR_DIR)/final.odb \
-	        HANDOFF_SPEF=$(PNR_DIR)/final.spef STAGE_HOOKS="$(PNR_HOOKS)" \
-	        $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) flow/handoff.tcl \
-	        > $(HANDOFF_DIR)/$$corner.log 2>&1 \
-	        || { echo "handoff: $$corner views FAILED, see $(HANDOFF_DIR)/$$corner.log"; exit 1; }; \
-	    echo "handoff: $$corner: $$(grep -E '^worst slack' $(HANDOFF_DIR)/$$corner.log | tr '\n' ' ')"; \
+# $(1) log name, $(2) script. A session fails on its exit status, an error
+# line or an SDC line that matches nothing.
+define handoff_session
+log=$(HANDOFF_LOGS)/$(1).log; \
+$(HANDOFF_ENV) $(LAYPNR) -exit -no_splash -threads $(HANDOFF_THREADS) $(2) > $$log 2>&1; \
+status=$$?; \
+if [ $$status -ne 0 ] || grep -qE '$(HANDOFF_ERRORS)' $$log; then \
+    grep -E '$(HANDOFF_ERRORS)' $$log | head -10; \
+    echo "handoff: $(1) FAILED, see $$log"; exit 1; \
+fi; \
+if grep -E '$(PNR_SDC_MISS)' $$log; then \
+    echo "handoff: $(1) FAILED: SDC lines above match nothing in the design"; exit 1; \
+fi
+endef
+
+# $(1) files in the hand-off folder that a step must have written
+define handoff_written
+for view in $(1); do \
+    test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view was not written"; exit 1; }; \
+done
+endef
+
+handoff: $(FINAL_DIR)/$(NAME).gds $(PNR_DIR)/8_finish.odb $(PNR_DIR)/final_views.odb
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_LOGS)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
+
+	@echo "handoff: parasitics of sign-off into $(HANDOFF_SIGNOFF)"
+	@signoff run signoff/$(NAME).toml --only parasitics -j $(HANDOFF_THREADS) -D build=$(BUILD) --out $(HANDOFF_SIGNOFF) \
+	    > $(HANDOFF_LOGS)/parasitics.log 2>&1 \
+	    || { tail -5 $(HANDOFF_LOGS)/parasitics.log; echo "handoff: sign-off extraction FAILED"; exit 1; }
+	@for pair in $(HANDOFF_CORNERS); do \
+	    spef=$(HANDOFF_SPEF_DIR)/$${pair#*:}.spef; \
+	    test -s $$spef || { echo "handoff: sign-off wrote no $$spef"; exit 1; }; \
+	    cp $$spef $(HANDOFF_DIR)/$(NAME)_$${pair#*:}.spef; \
 	done
+	@duplicates=$$(cd $(HANDOFF_DIR) && sha256sum $(NAME)_*.spef | sort | uniq -D -w 64); \
+	if [ -n "$$duplicates" ]; then \
+	    echo "$$duplicates"; echo "handoff: two corners carry the same parasitics"; exit 1; \
+	fi
+
+	@for pair in $(HANDOFF_CORNERS); do \
+	    corner=$${pair%%:*}; name=$${pair#*:}; \
+	    export HANDOFF_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF_SPEF_DIR)/$$name.spef \
+	           HANDOFF_LIBRARY=$(HANDOFF_DIR)/$(NAME)_$$name.lib; \
+	    $(call handoff_session,$$name,flow/handoff.tcl); \
+	    $(call handoff_written,$(NAME)_$$name.lib); \
+	    echo "handoff: $$name $$(grep -E '^worst slack' $(HANDOFF_LOGS)/$$name.log | tr '\n' ' ')"; \
+	done
+
+	@echo "handoff: abstract, netlists and scan chains"
+	@$(call handoff_session,design,flow/handoff_design.tcl)
+	@$(call handoff_written,$(HANDOFF_DESIGN))
+	@grep -E '^handoff: [0-9]+ scan flops' $(HANDOFF_LOGS)/design.log
+
 	@cp $(FINAL_DIR)/$(NAME).gds $(HANDOFF_DIR)/$(NAME).gds
-	@cp constraints/$(NAME)_*.sdc $(HANDOFF_DIR)/
-	@for view in $(NAME).gds $(NAME).lef $(NAME).v $(addprefix $(NAME)_,$(addsuffix .lib,$(HANDOFF_CORNERS))) \
-	        $(addprefix $(NAME)_,$(addsuffix .spef,$(HANDOFF_CORNERS))); do \
-	    test -s $(HANDOFF_DIR)/$$view || { echo "handoff: $$view missing"; exit 1; }; \
-	done
-	@echo "handoff: views in $(HANDOFF_DIR)"
+	@cp constraints/$(NAME)_common.sdc $(addprefix constraints/$(NAME)_,$(addsuffix .sdc,$(HANDOFF_MODES))) $(HANDOFF_DIR)/
+	@$(call handoff_written,$(NAME).gds $(NAME)_common.sdc $(addprefix $(NAME)_,$(addsuffix .sdc,$(HANDOFF_MODES))))
+
+	@cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '^$(NAME).sha256$$') > $(NAME).sha256
+	@cd $(HANDOFF_DIR) && ls -l --time-style=+ | awk 'NR > 1 {printf "handoff: %12d  %s\n", $$5, $$NF}'
+	@echo "handoff: views and checksums in $(HANDOFF_DIR)"
