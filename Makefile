@@ -8,7 +8,7 @@ NAME  := pcmrx
 
 export BUILD NAME
 
-.PHONY: all ci model-test early equiv-placed signoff signoff-sources doc-images
+.PHONY: all ci model-test early equiv-placed signoff signoff-sources doc-images doc-pads
 
 all: place
 
@@ -44,7 +44,7 @@ signoff:
 	signoff run signoff/$(NAME).toml
 
 # ----------------------------------------------------------------------------
-# Pictures for the documents
+# Pictures and tables for the documents
 # ----------------------------------------------------------------------------
 # Reduced copies of the layout pictures, made with ImageMagick's convert
 DOC_IMAGES := placed congestion routed route_congestion
@@ -54,3 +54,8 @@ doc-images: $(BUILD)/pnr/images/placed.png $(BUILD)/pnr/images/routed.png
 	for image in $(DOC_IMAGES); do \
 	    /usr/bin/convert $(BUILD)/pnr/images/$$image.png -resize 800x -colors 64 doc/images/$$image.png; \
 	done
+
+# Pad tables of the integration notes, read from the final DEF
+doc-pads:
+	@test -s $(BUILD)/pnr/final.def || { echo "doc-pads: no $(BUILD)/pnr/final.def, run make layout first"; exit 1; }
+	python3 doc/pad_tables.py $(BUILD)/pnr/final.def doc/integration_pads.inc

@@ -1,0 +1,324 @@
+..
+   ============================================================================
+   integration.rst
+   PCMRX integration notes for board and package
+   ============================================================================
+
+=========================
+PCMRX Integration Notes
+=========================
+
+1 Design
+========
+
+PCMRX is the upstream receiver of a 128-call V.92 line card, built in IHP SG13G2 as a die of 3367 x 2054 um with 16
+pads on each edge. The core runs from one 1.2 V supply (``VDD``, ``VSS``) and the pad ring from a 3.3 V I/O supply
+(``IOVDD``, ``IOVSS``). Function, ports, ring commands and registers are specified in the PCMRX Specification
+(``doc/spec.rst``) and the PCMRX Interface (``doc/interface.rst``). These notes give what a board, a package and a
+tester need on top of them.
+
+The design is not signed off. Every figure below names the run that gave it, and the open items stand in
+``signoff/pending``.
+
+1.1 Hand-off views
+------------------
+
+``make handoff`` writes the views below into ``build/handoff/`` from the final layout database. The parasitics are
+the ones that the sign-off command extracts for its own timing, one file for each corner, and each timing model is
+written in a session that has only its own corner loaded.
+
+==================================  ==========================================================================
+File                                Contents
+==================================  ==========================================================================
+``pcmrx.gds``                       filled layout with the kit's seal ring
+``pcmrx.lef``                       abstract: bond pads as pins on TopMetal2, every layer blocked over the die
+``pcmrx_CORNER.lib``                timing model of the functional mode at the kit corner ``CORNER``
+``pcmrx_CORNER.spef``               parasitics of sign-off's extraction at that corner
+``pcmrx.v``                         scan-inserted netlist without physical-only cells
+``pcmrx_physical.v``                the same netlist with fill, decap, antenna, pad filler, corner and bond
+                                    pad cells, and supply connections
+``pcmrx_func.sdc``, ``_shift``,     constraints of each mode, which source ``pcmrx_common.sdc``
+``_mbist``, ``pcmrx_common.sdc``
+``pcmrx_scan.chains``               scan protocol, chains, their order and lengths, traced on the database
+``pcmrx.sha256``                    SHA-256 of every other file
+==================================  ==========================================================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. Sign-off extracts the layout once
+and writes the three SPEF files from that extraction, with every capacitance scaled by 1.12 at the slow corner and by
+0.88 at the fast one through the ``*C_UNIT`` line of the header. Resistances are the same in all three. The 37 port
+nets between the pad cells and their bond pads carry no parasitics.
+
+The timing models cover the functional mode. They leave out path exceptions that use ``-through`` or ``-to``, so
+they can be tighter than the chip. Their ``voltage_map`` gives ``IOVDD`` the core voltage of the corner, whereas the
+I/O supply is that of section 2.2.
+
+2 Pads
+======
+
+2.1 Pad order
+-------------
+
+The pad order, cells and bond pad centres below are read from the final DEF by ``doc/pad_tables.py``. Coordinates
+are in um from the lower left corner of the die. Each bond pad is 70 x 70 um on TopMetal2 and lies outside its pad
+cell, 70 um from the die edge.
+
+.. include:: integration_pads.inc
+
+2.2 Supplies
+------------
+
+Every pad cell takes all four rails, which run through the pad ring by abutment. The core ring on TopMetal1 and
+TopMetal2 is joined to the ``sg13g2_IOPadVdd`` and ``sg13g2_IOPadVss`` cells, so the core current enters at those six
+pads on each core rail. The voltages of the kit corners that the timing uses are listed below.
+
+=========  ===========  =========  =========  =========
+Rail       Use          Slow       Typical    Fast
+=========  ===========  =========  =========  =========
+``VDD``    core         1.08 V     1.20 V     1.32 V
+``IOVDD``  pad ring     3.0 V      3.3 V      3.6 V
+=========  ===========  =========  =========  =========
+
+``VSS`` and ``IOVSS`` are the grounds of the two supplies. The kit's I/O documentation gives no power-up order, and
+none was simulated for this chip.
+
+3 Clocks
+========
+
+The three clocks enter by pads and are mutually asynchronous. Each clock's pad is listed with its source below.
+
+==============  =====  ============================  ================================================================
+Clock           Pad    Frequency                     Source and use
+==============  =====  ============================  ================================================================
+``clk``         N9     120 MHz, 25 MHz in scan       core clock from the board, or from the tester in scan; core,
+                       shift                         memories, MBIST, the core sides of both FIFOs
+``tdm_bclk``    W1     2.048 MHz                     bit clock shared by the eight input and four output highways;
+                                                     inputs are sampled on its falling edge, ``tdm_tx`` changes on
+                                                     its rising edge
+``ring_clk``    N1     10 MHz                        clock shared by every chip of the register ring; every ring
+                                                     port on its rising edge
+==============  =====  ============================  ================================================================
+
+In test mode (``test_mode`` = 1) clock multiplexers feed the TDM and ring domains from ``clk``, so ``tdm_bclk`` and
+``ring_clk`` are unused. The kit's input pad has a switching threshold away from half of ``IOVDD``, so the duty cycle
+of ``clk`` at the core follows the edge rate at the pad (kit I/O documentation, input performance). ``clk`` should
+therefore be driven with sharp edges.
+
+4 Reset
+=======
+
+``rst_n`` is low active and resets every flip-flop of all three domains. It is asserted asynchronously, and its
+release reaches each domain through a two-stage synchronizer, so a domain leaves reset at the second rising edge of
+its own clock after the release. The reset-output check (``make check-reset``) holds ``rst_n`` low for 2 us with
+every clock running and then sees no unknown value on ``tdm_tx``, ``ring_sdo`` and ``alarm``.
+
+After the release the sequence below brings the chip into traffic.
+
+#. The ring accepts shifting from the third rising edge of ``ring_clk``.
+#. Until the first frame pulse that the TDM side samples, ``tdm_tx`` stays high and nothing enters the ingress FIFO.
+#. With the highways stopped, the host writes ``IDLE_BYTE`` and each call's level mask and configuration
+   (``MEM_WRITE`` to M1, broadcast or per call).
+#. The host enables calls by 0-to-1 writes of ``CALL_ENABLE``, which clear each call's words in the memories.
+#. From the frame after a call's clear, its timeslot carries the call's idle byte and then its decoded bytes, as
+   section 2 of the PCMRX Interface gives.
+
+The soft resets ``core_srst`` and ``tdm_srst`` of the register ``CONTROL`` reset one part of the chip alone, as
+section 6.2 of the PCMRX Specification gives. They have no effect in test mode.
+
+5 Modes
+=======
+
+The chip has three modes. Functional mode and MBIST share their pin settings and differ only by a ring command, and
+scan is entered by the ``test_mode`` pin. The table gives the pin settings that the tester applies in each mode.
+
+=============  ========  ========  ======================  ================================================
+Pin            func      mbist     shift and capture       Note
+=============  ========  ========  ======================  ================================================
+``test_mode``  0         0         1                       static in each mode
+``scan_en``    0         0         1 shift, 0 capture
+``scan_in``    0         0         chain data              tied low on the board outside scan
+``clk``        120 MHz   120 MHz   25 MHz
+``rst_n``      1         1         1                       reaches every reset pin directly in test mode
+TDM and ring   traffic   ring      held at fixed levels    ``tdm_fsync``, ``tdm_rx``, ``tdm_echo``,
+inputs                   commands                          ``ring_sdi``, ``ring_load``
+=============  ========  ========  ======================  ================================================
+
+Functional mode is reached by the reset sequence of section 4 with ``test_mode`` and ``scan_en`` low. MBIST is
+started from functional mode by a ring command (section 7). Scan loads every flip-flop through the chains and needs no
+reset sequence. ``test_mode`` is set first and held, and the chains are then shifted and captured on ``clk``. Each mode
+has its own constraints (``pcmrx_func.sdc``, ``pcmrx_mbist.sdc``, ``pcmrx_shift.sdc``).
+
+6 Scan
+======
+
+Seven chains hold every flip-flop of the three domains and run from ``scan_in[k]`` to ``scan_out[k]``. The table
+gives them as ``pcmrx_scan.chains`` of hand-off run H1 traced them on the final database.
+
+=====  ===============  ================  ==========  ============  ===============================
+Chain  Input            Output            Flip-flops  Falling edge  Domains in functional mode
+=====  ===============  ================  ==========  ============  ===============================
+0      ``scan_in[0]``   ``scan_out[0]``   905         0             ``clk``
+1      ``scan_in[1]``   ``scan_out[1]``   905         0             ``clk``
+2      ``scan_in[2]``   ``scan_out[2]``   905         0             ``clk``
+3      ``scan_in[3]``   ``scan_out[3]``   905         0             ``clk``, ``ring_clk``
+4      ``scan_in[4]``   ``scan_out[4]``   905         0             ``clk``, ``ring_clk``, ``tdm_bclk``
+5      ``scan_in[5]``   ``scan_out[5]``   905         0             ``clk``, ``tdm_bclk``
+6      ``scan_in[6]``   ``scan_out[6]``   904         9             ``clk``, ``tdm_bclk``
+=====  ===============  ================  ==========  ============  ===============================
+
+The chains hold 6,334 flip-flops. The 60 flip-flops of the spare-cell groups, whose inputs are tied, are in no chain,
+and the file lists them at its end.
+
+A shift cycle moves every chain by one bit. Shift and capture both run on ``clk`` at 25 MHz, with the timing below,
+which ``pcmrx_shift.sdc`` constrains.
+
+- ``scan_in`` may change from the rising edge of ``clk`` up to 18 ns after it, and must then hold until the next
+  rising edge.
+- ``scan_out`` is valid from 18 ns before the next rising edge of ``clk``.
+- ``scan_en`` is switched between clock edges and has one period to reach every scan flip-flop.
+
+The falling-edge flip-flops of the TDM inputs (nine) lead chain 6. They take ``scan_in[6]`` at the falling edge of
+``clk``, half a period after it changes, and pass it to the rising-edge flip-flops behind them in the next half
+period, so the chain still shifts one bit a cycle. No chain ends on the first stage of a synchronizer.
+
+A test pattern is loaded by one shift of the longest chain (905 cycles) with ``scan_en`` high, captured by one or
+more ``clk`` periods with ``scan_en`` low, and unloaded by the next shift. The polarity column of
+``pcmrx_scan.chains`` gives each flip-flop's value relative to the bit shifted in, and the H1 chains have no
+inversion.
+
+7 MBIST
+=======
+
+The MBIST controller tests all fourteen SRAMs at 120 MHz with March C- and two backgrounds, two macros at a time
+(section 7.2 of the PCMRX Specification). It is run through the register ring as follows. Each ring response
+belongs to the command loaded one load earlier (section 3 of the PCMRX Interface).
+
+#. Check that every call is disabled (``CALL_ENABLE``, 0x010 to 0x013, all 0, as after ``rst_n``) and that
+   ``core_srst`` is clear.
+#. Write 1 to ``MBIST_CONTROL`` (0x020). The response status is ``OK``. It is ``BAD`` while a call is enabled and
+   ``IN_RESET`` while ``core_srst`` is set, and the test does not start.
+#. Read ``MBIST_STATUS`` (0x021) until bit 0 (done) is 1. Bit 1 (running) is 1 while the test runs. The run takes
+   about 72,000 ``clk`` cycles (0.6 ms). In that time memory commands are answered ``IN_TEST`` and writes of
+   ``CALL_ENABLE`` ``BAD``.
+#. Read ``MBIST_STATUS`` and ``MBIST_FAIL`` (0x022).
+
+A passing chip reads the values below.
+
+==================  =========  ============================================================================
+Register            Expected   On a fault
+==================  =========  ============================================================================
+``MBIST_STATUS``    0x1        bit 2 set
+``MBIST_FAIL``      0x0        bit of each failing macro set, bits 0 to 13 for T0 T1 T2 T3 H0 H1 S0 S1 S2
+                               S3 S4 S5 M0 M1
+``ALARM_CAUSE``     bit 3 0    bit 3 set, and ``alarm`` high unless bit 3 of ``ALARM_MASK`` masks it
+==================  =========  ============================================================================
+
+The testbench run ``test=mbist`` read these values, with 71,373 cycles from the start command to done, on the RTL
+and on the synthesized and final netlists in sign-off run S1. The memories then hold the last March background, and
+enabling a call clears its words, so traffic can follow without a reset.
+
+8 Power
+=======
+
+Sign-off run S1 (``runs/signoff_first.rst``) measured the power and the static IR drop of the layout of run C at the
+typical corner, on the testbench's workload run (all 128 calls in traffic). These figures are from that run and are
+to be refreshed from the final sign-off run.
+
+==============================  ===========  ==================================================
+Figure                          S1           Limit
+==============================  ===========  ==================================================
+Core power at the workload      36.5 mW      none
+Static IR drop on ``VDD``       0.18%        1.6% at the workload (2% at 1.25 times its power)
+Static IR drop on ``VSS``       0.13%        1.6%
+==============================  ===========  ==================================================
+
+At 1.2 V the workload draws about 30 mA from ``VDD``. The drop was computed with the grid fed only at the six core
+supply pads of each rail. The pads' own current and the power of the I/O supply, which charges the 10 pF board
+loads, were not measured.
+
+9 Package and board
+===================
+
+9.1 Pad cells
+-------------
+
+The chip uses the kit's pad cells as they are. Every signal port sees a board load of up to 10 pF and is driven by
+the equivalent of ``sg13g2_buf_4``, as the constraints model it. The table gives the pad cells with figures from the
+kit's Liberty views and its I/O documentation.
+
+=========================  ============  ========================================================================
+Cell                       Ports         Figures
+=========================  ============  ========================================================================
+``sg13g2_IOPadIn``         24 inputs     0.22 pF at the pad at every corner
+``sg13g2_IOPadOut16mA``    13 outputs    16 mA class, simulated sink and source of 9.3 and 9.2 mA (slow), 16.0
+                                         and 16.0 mA (nominal), 24.5 and 25.5 mA (fast); Liberty load limit
+                                         2.1, 4.2 and 6.5 pF at the slow, typical and fast corners
+=========================  ============  ========================================================================
+
+The 10 pF board load lies above the output pad's Liberty load limit at every corner but within its delay tables,
+which run from 1 to 15 pF. The pad takes about 4.2 ns into 10 pF at the slow corner (section 8 of the PCMRX
+Specification). Sign-off holds these pins to the tables, with the reason given in ``signoff/pcmrx.toml``. The kit's
+documentation notes that its simulations at raised temperature fail, so its slow drive figures are its own
+estimate.
+
+9.2 ESD
+-------
+
+The ESD protection is that of the kit's pad cells, as the kit's SPICE netlist of the I/O library builds them.
+No ESD rating is given in the kit's documentation, and none was simulated for this chip.
+
+========================  ==============================================================================
+Cell                      Protection
+========================  ==============================================================================
+``sg13g2_IOPadIn``        diodes from the pad to ``IOVDD`` and ``IOVSS``, and a secondary stage (series
+                          resistor and diodes) ahead of the level shifter
+``sg13g2_IOPadOut16mA``   the output's N and P clamp transistors and diodes to ``IOVDD`` and ``IOVSS``
+``sg13g2_IOPadVdd``       RC-triggered clamp from ``VDD`` to ``IOVSS``
+``sg13g2_IOPadIOVdd``     RC-triggered clamp from ``IOVDD`` to ``IOVSS``
+``sg13g2_IOPadVss``       diodes between ``VSS`` and ``IOVSS`` and ``IOVDD``
+``sg13g2_IOPadIOVss``     diodes to ``IOVDD``
+========================  ==============================================================================
+
+10 Checks
+=========
+
+The table gives what was checked on the layout and its views, with the run that did it. Run S1 is the first whole
+sign-off run (``runs/signoff_first.rst``) on layout run C, run F the last layout of ``runs/layout_first.rst``, and
+run H1 the hand-off run of ``runs/handoff_first.rst``.
+
+==================================  ==========================================================  ======================
+Check                               Result                                                      Run
+==================================  ==========================================================  ======================
+DRC of the filled, seal-ringed GDS  no violation of the main and density rules                  S1
+LVS                                 no violation                                                S1
+Antennas and routing rules          none                                                        S1, and the finish
+                                                                                                stage of H1's layout
+Static IR drop, power               0.18% on ``VDD``, 0.13% on ``VSS`` at 36.5 mW               S1
+Setup, slow corner                  -0.369 ns (func, mbist), -0.083 ns (shift)                  S1
+Hold, fast corner                   -0.041 ns                                                   S1; +0.007 ns on F
+Equivalence of the final netlist    proved, with ``scan_en`` at 0                               S1
+MBIST on the final netlist          all 14 macros pass in the testbench run ``test=mbist``      S1
+Parasitics of sign-off              3 of 3 corners pass ``signoff run --only parasitics``       H1
+Timing in the model sessions        setup -0.887 ns (slow), hold -0.030 ns (typical) and        H1
+                                    -0.089 ns (fast), functional mode
+Scan chains traced on the database  7 chains of 904 to 905, no fork, break or inversion         H1
+Scan shift of ``pcmrx.v``           every chain shifts its length end to end, but the check     H1
+                                    fails its count: 6,394 flip-flops against 6,334 stages
+Pad tables                          64 bond pads, each on its port or rail, every supply pad    H1
+                                    on the rail of its cell
+==================================  ==========================================================  ======================
+
+The model sessions time the layout of H1 with the layout tool's timer on sign-off's parasitics, so their figures
+show that this layout is not closed. They are not sign-off's figures. The count of the scan shift check includes the 60
+spare-cell flip-flops, which are in no chain, so the check fails on every netlist that holds the spare cells.
+
+The following were not checked.
+
+- The timing models, the abstract and the netlists were not compared with the layout or with sign-off's timing.
+- Sign-off was not run as a whole on the layout of H1, so its DRC, LVS, power and IR figures are those of S1.
+- The port budgets against the clock at the pin have not yet been judged on a layout (``signoff/pending``).
+- The kit's extra DRC rules and the stricter antenna deck were not run, and the antenna ratios of the pads' inputs
+  were not checked.
+- ESD, latch-up, simultaneous switching of the outputs, the resistance of the pad ring and the power and drop of
+  the I/O supply were not analysed. The south and west edges have no I/O supply pads, so their output pads draw
+  their I/O current along the pad ring.
+- No package or bond wire model was used.

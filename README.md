@@ -67,7 +67,8 @@ equivalence of the placed netlist with the RTL, and early sign-off of the placed
 passed and failed steps. It took about 25 minutes on 15 cores.
 
 Other targets: `make synth`, `make place`, `make layout` (to the filled, seal-ringed GDS), `make handoff` (GDS, LEF,
-Liberty, netlist, SPEF and SDC in `build/handoff/`), `make bench`, `make bench-run TEST=workload`, `make checks`,
+Liberty and SPEF at three corners, netlists, SDC of each mode, scan chains and checksums in `build/handoff/`,
+see `doc/integration.rst`), `make doc-pads`, `make bench`, `make bench-run TEST=workload`, `make checks`,
 `make model-test`, `make equiv`, `make signoff` (the whole sign-off). `build/` may be a link to a cache folder.
 
 ## Tools
@@ -91,4 +92,4 @@ KLayout, Yosys, Verilator, ImageMagick for the document pictures, and Python 3. 
 | `scripts/` | the project's own checks and the CI script |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run table and run records |
-| `doc/` | specification, interface, design review, verification plan, model note, pictures |
+| `doc/` | specification, interface, integration notes and their pad table generator, design review, verification plan, model note, pictures |
