@@ -355,6 +355,14 @@ handoff: $(FINAL_DIR)/$(NAME).gds $(PNR_DIR)/8_finish.odb $(PNR_DIR)/final_views
 	@cp constraints/$(NAME)_common.sdc $(addprefix constraints/$(NAME)_,$(addsuffix .sdc,$(HANDOFF_MODES))) $(HANDOFF_DIR)/
 	@$(call handoff_written,$(NAME).gds $(NAME)_common.sdc $(addprefix $(NAME)_,$(addsuffix .sdc,$(HANDOFF_MODES))))
 
+	@for netlist in $(NAME).v $(NAME)_physical.v; do \
+	    log=$(HANDOFF_LOGS)/check_$${netlist%.v}.log; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NETLIST=$$netlist \
+	        $(OPENROAD) -exit -no_init -no_splash flow/handoff_check.tcl > $$log 2>&1 \
+	        || { grep -E '^(check: FAIL|Error)' $$log; echo "handoff: views disagree, see $$log"; exit 1; }; \
+	    grep -E '^check: .* links' $$log | sed 's/^check:/handoff:/'; \
+	done
+
 	@cd $(HANDOFF_DIR) && sha256sum $$(ls | grep -v '^$(NAME).sha256$$') > $(NAME).sha256
 	@cd $(HANDOFF_DIR) && ls -l --time-style=+ | awk 'NR > 1 {printf "handoff: %12d  %s\n", $$5, $$NF}'
 	@echo "handoff: views and checksums in $(HANDOFF_DIR)"
