@@ -305,6 +305,8 @@ Scan shift of ``pcmrx.v``           every chain shifts its length end to end, bu
                                     fails its count: 6,394 flip-flops against 6,334 stages
 Pad tables                          64 bond pads, each on its port or rail, every supply pad    H1
                                     on the rail of its cell
+Read-back of the views              abstract, three timing models and both netlists read by     H1
+                                    OpenROAD, with the same 37 signal ports
 ==================================  ==========================================================  ======================
 
 The model sessions time the layout of H1 with the layout tool's timer on sign-off's parasitics, so their figures
@@ -313,7 +315,8 @@ spare-cell flip-flops, which are in no chain, so the check fails on every netlis
 
 The following were not checked.
 
-- The timing models, the abstract and the netlists were not compared with the layout or with sign-off's timing.
+- The timing models, the abstract and the netlists were compared with one another by their ports alone. Their
+  timing and shapes were not compared with the layout or with sign-off's timing.
 - Sign-off was not run as a whole on the layout of H1, so its DRC, LVS, power and IR figures are those of S1.
 - The port budgets against the clock at the pin have not yet been judged on a layout (``signoff/pending``).
 - The kit's extra DRC rules and the stricter antenna deck were not run, and the antenna ratios of the pads' inputs

@@ -11,10 +11,11 @@ First Hand-off Run (H1)
 1 Run
 =====
 
-Run H1 is ``make handoff`` with the hand-off scripts of commit ``d2c050e`` and 4 threads, on a copy of a routed
+Run H1 is ``make handoff`` with the hand-off scripts of commit ``5c5d0f6`` and 4 threads, on a copy of a routed
 build: the synthesized netlist, the final database, DEF (SHA-256 ``4ba3a43e``) and netlist, the database with every
 view, and the filled, seal-ringed GDS (SHA-256 ``b30cb34d``). The layout targets were passed to make as old files, so
-nothing of the layout was rebuilt. The run took 5 minutes, 227 s of them in sign-off's extraction.
+nothing of the layout was rebuilt. The run took 5 minutes, 246 s of them in sign-off's extraction. Two earlier runs
+of the target, before the read-back step was added, gave the same timing and chain figures.
 
 The table gives every file that it wrote into ``build/handoff/``.
 
@@ -40,11 +41,13 @@ Some lines of the run:
 
 .. code-block:: text
 
-   PASS  parasitics   3 of 3 items passed, 227 s
+   PASS  parasitics   3 of 3 items passed, 246 s
    handoff: slow_1p08V_125C worst slack max -0.887 worst slack min 0.015
    handoff: typ_1p20V_25C worst slack max 2.733 worst slack min -0.030
    handoff: fast_1p32V_m40C worst slack max 4.727 worst slack min -0.089
    handoff: 6334 scan flops in 7 chains of 904 to 905, 60 flops outside
+   handoff: pcmrx.v links with 45522 instances, 37 signal and 0 supply ports
+   handoff: pcmrx_physical.v links with 79518 instances, 37 signal and 4 supply ports
 
 2 Findings
 ==========
@@ -88,11 +91,14 @@ two corners with equal parasitics            the duplicate test of the SPEF step
 a scan input disconnected in a placed copy   the chain trace stops: chain 0 breaks after 2 flops
 a bond pad whose port is moved by 1 um       ``doc/pad_tables.py`` stops: no port at its centre
 a supply pad cell of the wrong rail          ``doc/pad_tables.py`` stops: the pad is on the other rail
+a Liberty pin renamed in one timing model    the read-back fails: the model and the abstract differ in
+                                             two ports
+an unknown cell in the netlist               the read-back fails when it links the netlist
 ===========================================  ===========================================================
 
 4 Not checked
 =============
 
 Sign-off was not run on this layout beyond its extraction. The timing models, the abstract and the netlists were
-not compared with the layout or with sign-off's timing, and the abstract's pins lie under its TopMetal2 blockage as
-``write_abstract_lef -bloat_occupied_layers`` writes it.
+compared with one another by their ports alone, not with the layout or with sign-off's timing. The abstract's pins
+lie under its TopMetal2 blockage, as ``write_abstract_lef -bloat_occupied_layers`` writes it.
