@@ -279,8 +279,9 @@ $(PNR_DIR)/final_report.log: $(PNR_DIR)/8_finish.odb flow/report.tcl flow/macro_
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each corner is named as sign-off names it: the kit's corner, timed with
-# its own extraction (slow with maximum RC, typical nominal, fast minimum).
+# Each corner is named as sign-off names it, after the kit's corner. Its
+# SPEF is sign-off's, which scales the capacitance of one extraction by 1.12
+# at the slow corner and by 0.88 at the fast one.
 HANDOFF_CORNERS  := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_LOGS     := $(BUILD)/handoff_logs
 HANDOFF_SIGNOFF  := $(BUILD)/signoff/handoff
@@ -327,6 +328,8 @@ handoff: $(FINAL_DIR)/$(NAME).gds $(PNR_DIR)/8_finish.odb $(PNR_DIR)/final_views
 	@signoff run signoff/$(NAME).toml --only parasitics -j $(HANDOFF_THREADS) -D build=$(BUILD) --out $(HANDOFF_SIGNOFF) \
 	    > $(HANDOFF_LOGS)/parasitics.log 2>&1 \
 	    || { tail -5 $(HANDOFF_LOGS)/parasitics.log; echo "handoff: sign-off extraction FAILED"; exit 1; }
+	@grep -E '^PASS +parasitics' $(HANDOFF_LOGS)/parasitics.log \
+	    || { tail -5 $(HANDOFF_LOGS)/parasitics.log; echo "handoff: sign-off's parasitics check did not pass"; exit 1; }
 	@for pair in $(HANDOFF_CORNERS); do \
 	    spef=$(HANDOFF_SPEF_DIR)/$${pair#*:}.spef; \
 	    test -s $$spef || { echo "handoff: sign-off wrote no $$spef"; exit 1; }; \
