@@ -257,8 +257,7 @@ Cell                       Ports         Figures
 The 10 pF board load lies above the output pad's Liberty load limit at every corner but within its delay tables,
 which run from 1 to 15 pF. The pad takes about 4.2 ns into 10 pF at the slow corner (section 8 of the PCMRX
 Specification). Sign-off holds these pins to the tables, with the reason given in ``signoff/pcmrx.toml``. The kit's
-documentation notes that its simulations at raised temperature fail, so its slow drive figures are its own
-estimate.
+drive simulation reports that its runs at raised temperature failed, and its slow figures are quoted as printed.
 
 9.2 ESD
 -------
@@ -274,7 +273,7 @@ Cell                      Protection
 ``sg13g2_IOPadOut16mA``   the output's N and P clamp transistors and diodes to ``IOVDD`` and ``IOVSS``
 ``sg13g2_IOPadVdd``       RC-triggered clamp from ``VDD`` to ``IOVSS``
 ``sg13g2_IOPadIOVdd``     RC-triggered clamp from ``IOVDD`` to ``IOVSS``
-``sg13g2_IOPadVss``       diodes between ``VSS`` and ``IOVSS`` and ``IOVDD``
+``sg13g2_IOPadVss``       diodes from ``VSS`` to ``IOVSS`` and to ``IOVDD``
 ``sg13g2_IOPadIOVss``     diodes to ``IOVDD``
 ========================  ==============================================================================
 
@@ -310,8 +309,8 @@ Read-back of the views              abstract, three timing models and both netli
 ==================================  ==========================================================  ======================
 
 The model sessions time the layout of H1 with the layout tool's timer on sign-off's parasitics, so their figures
-show that this layout is not closed. They are not sign-off's figures. The count of the scan shift check includes the 60
-spare-cell flip-flops, which are in no chain, so the check fails on every netlist that holds the spare cells.
+show that this layout is not closed. They are not sign-off's figures. The count of the scan shift check includes the
+60 spare-cell flip-flops, which are in no chain, so the check fails on every netlist that holds the spare cells.
 
 The following were not checked.
 
