@@ -510,4 +510,9 @@ No.   Change                                                           Reason
 ====  ===============================================================  ==================================================
 C1    The code bits are Gray-mapped onto the subsets (3.3), in the     Review finding E1 (Design Review, section 4): the
       ACS, the traceback and the model                                 direct map gave a free squared distance of 5
+C2    The register bank registers its read multiplexer, the memory     The worst setup path of sign-off run S1 and of
+      word and the time-out apart and sends the ring its response one  layout run A2 (``runs/layout_closure.rst``), from
+      cycle later                                                      ``wait_count`` through the time-out and the read
+                                                                       multiplexer into ``response_data`` (-0.837 and
+                                                                       -0.553 ns, wire-bound across band M)
 ====  ===============================================================  ==================================================

@@ -124,6 +124,14 @@ module register_bank import pcmrx_pkg::*; (
     logic        memory_finish;
     logic [63:0] read_word;
 
+    logic        response_pending;
+    logic        finish_q;
+    logic        timed_out_q;
+    logic        read_stage3;
+    logic [3:0]  register_status;
+    logic [31:0] register_data;
+    logic [31:0] memory_word;
+
     // The register bank stays out of core_srst, but the datapath behind it is
     // held until its reset synchronizer has released.
     assign held = core_srst || core_srst_active;
@@ -445,19 +453,43 @@ module register_bank import pcmrx_pkg::*; (
     // ------------------------------------------------------------------------
     // Response
     // ------------------------------------------------------------------------
+    // The response takes one more cycle. The read multiplexer and the memory
+    // word are registered apart from the choice between them, which the
+    // time-out decides, because these paths span the register bank's sources
+    // across band M. The ring waits for the response, so the cycle is free.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            response_pending <= 1'b0;
+            finish_q         <= 1'b0;
+            timed_out_q      <= 1'b0;
+            read_stage3      <= 1'b0;
+            register_status  <= STATUS_OK;
+            register_data    <= '0;
+            memory_word      <= '0;
+        end else begin
+            response_pending <= (execute && !memory_start) || memory_finish;
+            finish_q         <= memory_finish;
+            timed_out_q      <= timed_out;
+            read_stage3      <= read_stage2;
+            register_status  <= execute_status;
+            register_data    <= (command_op == OP_REG_READ && execute_status == STATUS_OK) ? read_data : 32'd0;
+            memory_word      <= read_word[31:0];
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             response_valid  <= 1'b0;
             response_status <= '0;
             response_data   <= '0;
         end else begin
-            response_valid <= (execute && !memory_start) || memory_finish;
-            if (memory_finish) begin
-                response_status <= timed_out ? STATUS_TIMEOUT : STATUS_OK;
-                response_data   <= read_stage2 ? read_word[31:0] : 32'd0;
+            response_valid <= response_pending;
+            if (finish_q) begin
+                response_status <= timed_out_q ? STATUS_TIMEOUT : STATUS_OK;
+                response_data   <= read_stage3 ? memory_word : 32'd0;
             end else begin
-                response_status <= execute_status;
-                response_data   <= (command_op == OP_REG_READ && execute_status == STATUS_OK) ? read_data : 32'd0;
+                response_status <= register_status;
+                response_data   <= register_data;
             end
         end
     end
@@ -467,7 +499,7 @@ module register_bank import pcmrx_pkg::*; (
     // ------------------------------------------------------------------------
     always @(posedge clk) begin
         if (command_valid) begin
-            command_while_idle : assert (!execute && !waiting && !read_stage1 && !read_stage2);
+            command_while_idle : assert (!execute && !waiting && !read_stage1 && !read_stage2 && !response_pending);
         end
     end
 
