@@ -75,7 +75,7 @@ foreach hook $::env(STAGE_HOOKS) {
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -108,7 +108,7 @@ report_macro_clocks retapped
 
 repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
 if {[worst_slack -max] < $eco_setup_margin} {
-    repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 legalize_changed $block $before

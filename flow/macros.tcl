@@ -35,6 +35,15 @@ proc sram_instance {block master name} {
 # ----------------------------------------------------------------------------
 # Placement on the track grid
 # ----------------------------------------------------------------------------
+# The east column stands at the core's east edge, where a halo would carry
+# no wire, and the two routing gaps share that width: the wires between
+# channel E and band M filled both 60 um gaps (about 246 vertical wires
+# each on Metal2 and Metal4 at row 2) and overflowed the global route there.
+set core_box      [$block getCoreArea]
+set macro_gap     [expr {([$core_box dx] / double($dbu) - $west_strip_width - $macro_halo_x - 3.0 * $macro_width) / 2.0}]
+set gap_halo_x    [expr {$macro_gap / 2.0}]
+puts [format "macros: routing gaps of %.2f um, the east column at the core edge" $macro_gap]
+
 set placed_macros {}
 set pitch_x_dbu   [expr {round($track_pitch_x * $dbu)}]
 set pitch_y_dbu   [expr {round($track_pitch_y * $dbu)}]
@@ -47,15 +56,19 @@ foreach {band orientation names} $macro_rows {
     set column 0
     foreach name $names {
         set inst [sram_instance $block $sram_master $name]
-        set column_x [expr {round(($core_x + $west_strip_width + $column * $column_width) * $dbu)}]
-        set x [expr {int(ceil(($column_x + $macro_halo_x * $dbu) / $pitch_x_dbu)) * $pitch_x_dbu}]
+        set column_x [expr {round(($core_x + $west_strip_width + $macro_halo_x + $column * ($macro_width + $macro_gap)) * $dbu)}]
+        set x [expr {int(floor($column_x / double($pitch_x_dbu))) * $pitch_x_dbu}]
+        if {$column == 0} {
+            set x [expr {int(ceil($column_x / double($pitch_x_dbu))) * $pitch_x_dbu}]
+        }
         place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -orientation $orientation -exact
         $inst setPlacementStatus FIRM
         set box [$inst getBBox]
         create_blockage -region [list \
-            [expr {[$box xMin] / double($dbu) - $macro_halo_x}] [expr {$band_bottom / double($dbu)}] \
-            [expr {[$box xMax] / double($dbu) + $macro_halo_x}] [expr {$band_top / double($dbu)}]]
+            [expr {[$box xMin] / double($dbu) - $gap_halo_x}] [expr {$band_bottom / double($dbu)}] \
+            [expr {min([$box xMax] / double($dbu) + $gap_halo_x, [$core_box xMax] / double($dbu))}] \
+            [expr {$band_top / double($dbu)}]]
         lappend placed_macros $inst $band $orientation
         puts [format "macros: u_mem_%-2s %-4s %s at (%.2f, %.2f)" $name $band $orientation \
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
@@ -63,7 +76,7 @@ foreach {band orientation names} $macro_rows {
     }
 }
 
-cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+cut_rows -halo_width_x $gap_halo_x -halo_width_y $macro_halo_y
 
 # ----------------------------------------------------------------------------
 # Legality

@@ -265,7 +265,7 @@ if {[catch {global_route -verbose -congestion_report_file $::env(STAGE_OUTPUT).c
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -117,8 +117,8 @@ set macro_clock_advance  0.9
 set macro_clock_tolerance 0.25
 set macro_clock_gate     {*u_mem_*.u_clock_gate.u_cell}
 set sync_hold_cell       sg13g2_dlygate4sd1_1
-set setup_margin         0.0
-set hold_margin          0.1
+set setup_margin         0.4
+set hold_margin          0.05
 
 # ----------------------------------------------------------------------------
 # Routing
