@@ -46,7 +46,7 @@ PNR_CTS_INPUTS       := $(PNR_DIR)/4_place.key $(PNR_SDC_FILES) $(PNR_COMMON) $(
 PNR_ROUTE_INPUTS     := $(PNR_DIR)/5_cts.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_ROUTE_STEPS) \
                         flow/supply_check.tcl
 PNR_ECO_INPUTS       := $(PNR_DIR)/6_route.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_ECO_STEPS) \
-                        flow/supply_check.tcl flow/extract.tcl flow/macro_clock.tcl
+                        flow/supply_check.tcl flow/extract.tcl flow/macro_clock.tcl flow/eco_timing.tcl
 PNR_FINISH_INPUTS    := $(PNR_DIR)/7_eco.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_FINISH_STEPS) \
                         flow/supply_check.tcl
 
@@ -54,6 +54,9 @@ PNR_FINISH_INPUTS    := $(PNR_DIR)/7_eco.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PN
 # read timing as sign-off does
 PNR_CORNERS := slow fast
 PNR_HOOKS   := tools/pnr_aim.tcl
+
+# Worst setup and hold of the scene lines on standard input
+PNR_WORST := awk '{ if (setup == "" || $$4 < setup) setup = $$4; if (hold == "" || $$7 < hold) hold = $$7 } END { if (setup != "") print setup, hold }'
 
 # Lines of the logs worth seeing, and warnings of SDC lines that match nothing
 PNR_KEY_LINES := ^(floorplan|pads|macros|scan|supply|place|check|cts|clock|route|eco|finish):|^worst slack|^tns|^Design area|^(Metal[1-5]|Total) +[0-9]|GRT-9011|DRT-0199
@@ -158,12 +161,26 @@ $(PNR_DIR)/6_route.odb: $(PNR_DIR)/6_route.key | $(PNR_DIR)/5_cts.odb
 	$(call pnr_stage,6_route,$(PNR_ROUTE_STEPS),$(PNR_DIR)/5_cts.odb,$(PNR_CORNERS))
 
 # The ECO times the routed design on OpenROAD's extraction of its DEF, in
-# two rounds: the second catches what the rerouting of the first moved.
+# two rounds: the second catches what the rerouting of the first moved. The
+# rerouting can also cost more than a round gains, so the round whose routed
+# result times better (hold met first, then setup) is kept.
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.key | $(PNR_DIR)/6_route.odb
 	$(call pnr_extract,6_route)
 	$(call pnr_stage,7_eco_1,$(PNR_ECO_STEPS),$(PNR_DIR)/6_route.odb,$(PNR_CORNERS),$(PNR_DIR)/6_route.spef)
 	$(call pnr_extract,7_eco_1)
-	$(call pnr_stage,7_eco,$(PNR_ECO_STEPS),$(PNR_DIR)/7_eco_1.odb,$(PNR_CORNERS),$(PNR_DIR)/7_eco_1.spef)
+	$(call pnr_stage,7_eco_2,$(PNR_ECO_STEPS),$(PNR_DIR)/7_eco_1.odb,$(PNR_CORNERS),$(PNR_DIR)/7_eco_1.spef)
+	$(call pnr_extract,7_eco_2)
+	$(call pnr_stage,7_eco_timing,flow/eco_timing.tcl,$(PNR_DIR)/7_eco_2.odb,$(PNR_CORNERS),$(PNR_DIR)/7_eco_2.spef)
+	@first=$$(awk '/^eco: before the repair/ {on = 1} on && /^scene:/ {print}' $(PNR_DIR)/7_eco_2.log | $(PNR_WORST)); \
+	second=$$(grep '^scene:' $(PNR_DIR)/7_eco_timing.log | $(PNR_WORST)); \
+	test -n "$$first" && test -n "$$second" || { echo "pnr: ECO rounds without scene timing"; exit 1; }; \
+	choice=$$(echo "$$first $$second" | awk '{ \
+	    if (($$2 >= 0) != ($$4 >= 0)) print ($$2 >= 0 ? 1 : 2); \
+	    else if ($$2 < 0) print ($$2 >= $$4 ? 1 : 2); \
+	    else print ($$1 >= $$3 ? 1 : 2) }'); \
+	echo "pnr: ECO round 1 setup/hold $$first ns, round 2 $$second ns; round $$choice kept"; \
+	for suffix in odb def; do cp $(PNR_DIR)/7_eco_$$choice.$$suffix $(PNR_DIR)/7_eco.$$suffix; done; \
+	cp $(PNR_DIR)/7_eco_$$choice.log $(PNR_DIR)/7_eco.log
 
 $(PNR_DIR)/8_finish.odb: $(PNR_DIR)/8_finish.key | $(PNR_DIR)/7_eco.odb
 	$(call pnr_stage,8_finish,$(PNR_FINISH_STEPS),$(PNR_DIR)/7_eco.odb,$(PNR_CORNERS))
