@@ -40,8 +40,18 @@ equiv-placed: $(BUILD)/pnr/4_place.v
 signoff-sources:
 	signoff run signoff/$(NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(NAME).sources
 
-signoff:
-	signoff run signoff/$(NAME).toml
+# The whole run: synthesis, layout and GDS are rebuilt as their inputs
+# require, the command runs with --record, and the own checks of the final
+# netlist and layout follow. Every step runs, and the target fails if any did.
+SIGNOFF_OWN_CHECKS := check-scan-final check-reset-final check-physical
+
+signoff: layout
+	@status=0; \
+	signoff run signoff/$(NAME).toml --record || status=1; \
+	for check in $(SIGNOFF_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Pictures and tables for the documents
