@@ -71,8 +71,13 @@ shift, fast, min   0.023 ns            0.002 ns         -1.054 against -1.055 ns
 mbist              as func             as func          as func
 =================  ==================  ===============  =========================================
 
-The only difference left above 20 ps is 63 ps on the shift-mode paths from the highway input ports into the TDM shift
-registers, which have 18 ns of slack. It was not traced further.
+The same comparison on the next layout, built with the new flow (layout run A2 of ``runs/layout_closure.rst``,
+sign-off run folder ``a2``), agreed within 8 ps in every scene on both sides, at a worst setup of -0.553 ns against
+-0.553 ns and a worst hold of +0.137 ns against +0.137 ns. The only difference above 20 ps is a constant 63 ps, the
+flow pessimistic, on shift-mode setup paths that start at the falling-edge TDM flip-flops (for example
+``u_core.u_tdm.echo_sample[0]`` to ``u_core.u_tdm.echo_shift[2][0]``), which have 17 to 18 ns of slack. Its constant
+size on every such path points at the clock reconvergence credit between opposite clock edges. It was not traced
+further, and ``compare_timing.py`` fails on it (0.063 ns against 0.020 ns).
 
 4 Not done
 ==========

@@ -1,0 +1,93 @@
+..
+   ============================================================================
+   layout_closure.rst
+   Layout runs of timing closure and their global routes
+   ============================================================================
+
+=========================
+Layout Runs of Closure
+=========================
+
+1 Runs
+======
+
+Each run is ``make layout`` on the netlist named in the table, from the floorplan on, with the flow of the named commit
+and the changes listed. Figures are the flow's own, which agree with sign-off's within 8 ps in every scene once the
+flow times every mode at every corner (``runs/timing_correlation.rst``). Setup is the worst of the nine scenes (the
+slow corner of func or mbist every time), hold the worst of the nine. GR is the end of the route stage, on global
+routes. DR is the start of the ECO stage, on the extraction of the detailed route. Final is the final report.
+
+The netlist of commit 45c52aa (Gray-mapped trellis) was used up to run E, that of commit ea982e0 (registered
+response of the register bank) from run I on.
+
+=====  =========================================  ========  ========  ========  ========  ==========  ===========
+Run    Change against the run before              CTS (ns)  GR (ns)   DR (ns)   Final     Hold final  GR overflow
+=====  =========================================  ========  ========  ========  ========  ==========  ===========
+L1     nine scenes, corner parasitics             +0.098    -1.731    stopped   stopped   n/a         n/a
+A      placement with its timing and routability  +0.029    -0.647    stopped   stopped   n/a         24,084
+       aims (``-skip_io`` dropped)
+B      A, layer adjustments 0.50 and 0.35 on      +0.446    -1.503    stopped   stopped   n/a         28,701
+       Metal2 and Metal3 for placement and route
+A2     A, the layout tool's aim off, repair at    +0.434    +0.230    -1.130    -0.553    +0.137      22,399
+       global route between incremental routes
+C      A2, route adjustments 0.50 and 0.30 alone  +0.434    -1.219    stopped   stopped   n/a         17,517
+L3     A2, setup margin 0.4 ns at the tree and    +0.433    -0.155    -0.573    not run   n/a         not read
+       global route, pin swaps and remapping
+D      L3, gaps of 75 um (east column at the      +0.471    -1.672    stopped   stopped   n/a         27,285
+       core edge), hold margin 0.1 ns
+E      D, hold margin 0.05 ns                     +0.471    -0.503    -0.445    see text  see text    31,253
+=====  =========================================  ========  ========  ========  ========  ==========  ===========
+
+Runs that stopped ended at the route stage's limit of -0.6 ns on global routes, before detailed routing. Every run
+that was detail-routed ended with no router violation.
+
+2 Sign-off on run A2
+====================
+
+``signoff run --only slack,electrical,sdc,crossings,clocks`` on run A2 read the same setup and hold as the flow
+(-0.553 ns and +0.137 ns), with every hold check of every mode and corner met, and passed the port budgets (sdc, 31 of
+32, the one failure being the stale pending row), the crossings and the clock checks. Electrical failed on 10 pins
+over the slew limit and one over the capacitance limit (405.7 fF), all on one net that runs from band M through the
+west gap into channel E, routed with a long detour:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 10 pins over; worst fanout13071/A 3.806 ns (at most 2.507)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst _54531_/Y 405.7 fF (at most 300)
+   fail setup/func/slow_1p08V_125C: -0.55258 ns (at least 0), u_core.u_regs.wait_count[0]$_DFFE_PN0P_/Q to
+        u_core.u_regs.response_data[23]$_DFF_PN0_/D; 12 of 15593 endpoints miss, by 2.08 ns in all
+
+3 Where time goes
+=================
+
+The failing paths of run A2 after the ECO, broken down by the layout tool (times in ps, distances in um):
+
+===============================  ======  =====  =====  ====  ========  ======  ======
+End                              Slack   Logic  Wire   Skew  Distance  Length  Detour
+===============================  ======  =====  =====  ====  ========  ======  ======
+``u_regs.response_data``         -553    3117   4306   -94   423       1229    2.9
+SRAM M1 ``A_ADDR`` from packer   -334    1013   5037   -1127 1046      2314    2.2
+``u_egress.fifo_data``           -240    2510   1923   -411  612       2106    3.4
+``u_est`` lane ``code``          -179    2275   4632   -419  1082      1220    1.1
+``u_sched.enable_taken``         -130    1935   2056   -183  836       2447    2.9
+===============================  ======  =====  =====  ====  ========  ======  ======
+
+Wire time is most of every miss, and most of it is detour (route length two to three times the distance) on nets
+between channel E and band M. The routed repair of the ECO stage could only resize cells on routed nets (it resized 4
+to 18 cells a round), so the margin has to be made before detailed routing.
+
+4 Global route overflow
+=======================
+
+The overflow is counted against the layers' adjusted capacity, and every overflowing gcell edge still had free
+tracks. In run A2, 66% of it was horizontal in the channels (7,820 tracks in channel E, 6,126 in band M, 5,848 in
+channel V) and 31% vertical in the two routing gaps (5,463 and 4,253). Each channel faces the pin edges of up to six
+macros with 351 pins each on Metal2. At the middle of row 2, each 60 um gap carried 246 and 228 vertical wires on
+Metal2 and Metal4, against 125 tracks a layer, and 425 of the 474 wires connected channel E with band M: the BMU's
+write requests to the H1 write stage, H1 read data to the register bank, the estimator's error to the BMU, the
+scheduler's tokens, and the MBIST ports of the six northern macros.
+
+Three changes were tried against it: placement with its routability aim (run A, no change in overflow), lower layer
+adjustments (runs B and C; C cut the overflow to 17,517 tracks but lost timing), and wider gaps (runs D and E: the gap
+overflow fell from 9,716 to 5,568 tracks, but more wires turned into channel E and the total did not fall). None
+removed it, and detailed routing starts from a global route with overflow.
