@@ -120,60 +120,7 @@ detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
 # ----------------------------------------------------------------------------
 # Residual antennas
 # ----------------------------------------------------------------------------
-# The router's own antenna repair is not certain to clear every net. Each
-# net that still breaks the rule gets a diode beside every gate it drives,
-# and is routed again.
-proc close_antennas {block report_file prefix} {
-    global antenna_diode
-    set report [open $report_file]
-    set nets {}
-    while {[gets $report line] >= 0} {
-        if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} {
-            lappend nets $name
-        }
-    }
-    close $report
-    set nets [lsort -unique $nets]
-    if {[llength $nets] == 0} {
-        error "eco: no net names in $report_file"
-    }
-
-    set before [placement_state $block]
-    global_route -start_incremental
-    set diode_master [[ord::get_db] findMaster $antenna_diode]
-    set diode_count  0
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: antenna report names $name, which is no net of the design"
-        }
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set diode [odb::dbInst_create $block $diode_master "${prefix}_$diode_count"]
-            $diode setLocation {*}[[$iterm getInst] getLocation]
-            $diode setPlacementStatus PLACED
-            [$diode findITerm A] connect $net
-            incr diode_count
-        }
-    }
-    legalize_changed $block $before
-    global_connect
-    puts "eco: $diode_count diodes on [llength $nets] nets"
-    puts "eco: [reroute_changed $block $before] nets routed again after the diodes"
-    global_route -end_incremental
-    detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
-}
-
-set antenna_report $::env(STAGE_OUTPUT).antenna.rpt
-set residual [check_antennas -report_file $antenna_report]
-puts "eco: $residual antenna violations after routing"
-if {$residual > 0} {
-    close_antennas $block $antenna_report "antenna_[file tail $::env(STAGE_OUTPUT)]"
-    set residual [check_antennas -report_file $antenna_report]
-    puts "eco: $residual antenna violations after the diodes"
-}
+source flow/antenna.tcl
 
 source flow/supply_check.tcl
 report_design_area
