@@ -281,10 +281,17 @@ if {$worst_setup < $route_wns_limit} {
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
-repair_antennas $antenna_diode -ratio_margin $antenna_margin
-detailed_placement
-check_placement
-global_connect
+# PNR_ANTENNA_REPAIR=0 holds the router's repair back, so that a layout
+# carries residual violations into the ECO's closure.
+set antenna_repair [expr {![info exists ::env(PNR_ANTENNA_REPAIR)] || $::env(PNR_ANTENNA_REPAIR)}]
+if {$antenna_repair} {
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    detailed_placement
+    check_placement
+    global_connect
+} else {
+    puts "route: antenna repair held back"
+}
 check_antennas -report_file $::env(STAGE_OUTPUT).groute_antenna.rpt
 
 # ----------------------------------------------------------------------------
