@@ -46,7 +46,7 @@ PNR_CTS_INPUTS       := $(PNR_DIR)/4_place.key $(PNR_SDC_FILES) $(PNR_COMMON) $(
 PNR_ROUTE_INPUTS     := $(PNR_DIR)/5_cts.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_ROUTE_STEPS) \
                         flow/supply_check.tcl
 PNR_ECO_INPUTS       := $(PNR_DIR)/6_route.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_ECO_STEPS) \
-                        flow/supply_check.tcl flow/extract.tcl flow/macro_clock.tcl
+                        flow/supply_check.tcl flow/extract.tcl flow/macro_clock.tcl flow/antenna.tcl
 PNR_FINISH_INPUTS    := $(PNR_DIR)/7_eco.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_FINISH_STEPS) \
                         flow/supply_check.tcl
 
@@ -54,6 +54,14 @@ PNR_FINISH_INPUTS    := $(PNR_DIR)/7_eco.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PN
 # read timing as sign-off does
 PNR_CORNERS := slow fast
 PNR_HOOKS   := tools/pnr_aim.tcl
+
+# PNR_ANTENNA_REPAIR=0 holds back the router's antenna repair after global
+# routing and its cure in every detailed route, so that a layout brings
+# residual violations to the ECO's closure. The setting enters the route key.
+PNR_ANTENNA_REPAIR ?= 1
+PNR_ANTENNA_HOLD   := $(filter 0,$(PNR_ANTENNA_REPAIR))
+PNR_HOOKS          += $(if $(PNR_ANTENNA_HOLD),tools/pnr_antenna_hold.tcl)
+export PNR_ANTENNA_REPAIR
 
 # Lines of the logs worth seeing, and warnings of SDC lines that match nothing
 PNR_KEY_LINES := ^(floorplan|pads|macros|scan|supply|place|check|cts|clock|route|eco|finish):|^worst slack|^tns|^Design area|^(Metal[1-5]|Total) +[0-9]|GRT-9011|DRT-0199
@@ -78,10 +86,11 @@ $(PNR_DIR) $(PNR_DIR)/images:
 # A stage's key is the hash of its inputs' contents, with the key of the
 # stage before it. The key file is rewritten only when the hash changes, so a
 # stage reruns exactly when something it reads has changed.
+# $(1), where given, is a command whose output joins the hash.
 define pnr_key
 	@test -f $(PNR_NETLIST) || { echo "pnr: no netlist $(PNR_NETLIST); run synthesis first"; exit 1; }
 	@test -f $(PNR_SDC) || { echo "pnr: no constraints $(PNR_SDC)"; exit 1; }
-	@{ $(LAYPNR) --version; echo "$(PLATFORM_DIR)"; cat $(filter-out FORCE,$^); } \
+	@{ $(LAYPNR) --version; echo "$(PLATFORM_DIR)"; $(1) cat $(filter-out FORCE,$^); } \
 	    | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -97,7 +106,7 @@ $(PNR_DIR)/4_place.key: $(PNR_PLACE_INPUTS) FORCE | $(PNR_DIR)
 $(PNR_DIR)/5_cts.key: $(PNR_CTS_INPUTS) FORCE | $(PNR_DIR)
 	$(pnr_key)
 $(PNR_DIR)/6_route.key: $(PNR_ROUTE_INPUTS) FORCE | $(PNR_DIR)
-	$(pnr_key)
+	$(call pnr_key,$(if $(PNR_ANTENNA_HOLD),echo antenna repair held back; cat tools/pnr_antenna_hold.tcl;))
 $(PNR_DIR)/7_eco.key: $(PNR_ECO_INPUTS) FORCE | $(PNR_DIR)
 	$(pnr_key)
 $(PNR_DIR)/8_finish.key: $(PNR_FINISH_INPUTS) FORCE | $(PNR_DIR)
