@@ -137,8 +137,8 @@ set antenna_report $::env(STAGE_OUTPUT).antenna.rpt
 set antenna_before [check_antennas -report_file $antenna_report]
 puts "antenna: $antenna_before violations after routing"
 set violations [read_antenna_report $antenna_report]
-if {$antenna_before > 0 && [dict size $violations] == 0} {
-    error "antenna: check_antennas counts $antenna_before violations, but $antenna_report marks none"
+if {[dict size $violations] != $antenna_before} {
+    error "antenna: check_antennas counts $antenna_before nets, but $antenna_report marks [dict size $violations]"
 }
 
 # ----------------------------------------------------------------------------
