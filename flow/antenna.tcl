@@ -145,14 +145,15 @@ if {[dict size $violations] != $antenna_before} {
 # Diodes at the gates
 # ----------------------------------------------------------------------------
 # Each violating gate pin gets a diode on the nearest free sites within
-# antenna_diode_reach, so that the diode joins the net beside the gate. The
+# 10 um in x and in y, so that the diode joins the net beside the gate. The
 # diodes are FIRM, so that the legalization of a later ECO round leaves them.
+set diode_reach_um 10.0
 set rows [lsort -integer -index 0 [lmap row [$block getRows] {
     list [[$row getBBox] yMin] $row
 }]]
 set diode_master [[ord::get_db] findMaster $antenna_diode]
 set diode_width  [$diode_master getWidth]
-set diode_reach  [expr {round($antenna_diode_reach * $dbu)}]
+set diode_reach  [expr {round($diode_reach_um * $dbu)}]
 set prefix       "antenna_[file tail $::env(STAGE_OUTPUT)]"
 set diode_count  0
 set diode_nets   {}
@@ -171,7 +172,7 @@ if {[dict size $violations] > 0} {
             set site [free_site $rows $spans $diode_width $diode_reach \
                 [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
             if {$site eq {}} {
-                puts "antenna: no free site within $antenna_diode_reach um of $pin_name"
+                puts "antenna: no free site within $diode_reach_um um of $pin_name"
                 lappend jump_pins $pin_name
                 continue
             }

@@ -142,7 +142,6 @@ set decap_cells        {sg13g2_decap_8 sg13g2_decap_4}
 set decap_share        0.055
 set antenna_diode      sg13g2_antennanp
 set antenna_margin     10
-set antenna_diode_reach 10.0
 set gap_adjustment     0.15
 set route_wns_limit    -0.6
 set eco_setup_margin   0.3
