@@ -64,7 +64,7 @@ PNR_HOOKS          += $(if $(PNR_ANTENNA_HOLD),tools/pnr_antenna_hold.tcl)
 export PNR_ANTENNA_REPAIR
 
 # Lines of the logs worth seeing, and warnings of SDC lines that match nothing
-PNR_KEY_LINES := ^(floorplan|pads|macros|scan|supply|place|check|cts|clock|route|eco|finish):|^worst slack|^tns|^Design area|^(Metal[1-5]|Total) +[0-9]|GRT-9011|DRT-0199
+PNR_KEY_LINES := ^(floorplan|pads|macros|scan|supply|place|check|cts|clock|route|eco|finish):|^antenna: [0-9]|^worst slack|^tns|^Design area|^(Metal[1-5]|Total) +[0-9]|GRT-9011|DRT-0199
 PNR_SDC_MISS  := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 
 .PHONY: floorplan place cts route eco finish layout handoff pnr-check pnr-clean FORCE
