@@ -8,7 +8,7 @@ NAME  := pcmrx
 
 export BUILD NAME
 
-.PHONY: all ci model-test early equiv-placed signoff signoff-sources doc-images
+.PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-sources doc-images
 
 all: place
 
@@ -25,6 +25,10 @@ ci:
 
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py'
+
+# The ECO's antenna report reader on good and broken reports
+antenna-report-test:
+	tclsh scripts/check_antenna_report.tcl
 
 # Constraints and placement of the placed design, every mode and corner
 early: $(BUILD)/pnr/4_place.def
