@@ -12,4 +12,4 @@ layout_c,2026-12-21,961fddb,signoff,-0.369,-9.0,-0.041,3.3% of die,0,,,timing re
 layout_e,2026-12-21,961fddb,signoff,-0.353,-8.7,-0.026,3.3% of die,0,,,two ECO rounds; electrical clean
 layout_f,2026-12-21,961fddb,signoff,-0.399,-9.7,0.007,3.3% of die,0,45286,758350,ECO setup margin 0.3 ns; hold and electrical clean; scan_in[6] shift setup -0.094
 signoff_s1,2026-12-21,424bf31,signoff,-0.369,-9.000,-0.041,,0,31731,563159,whole sign-off on layout run C; see signoff_first.rst
-layout_h,2026-12-21,cbfcd3e,finish,0.076,0.000,0.133,3.5% of die,0,,,antenna repair held back (PNR_ANTENNA_REPAIR=0); ECO closure took 229 and 3 violating nets to 0 with 196 diodes and 52 jumps; flow's own timing; see antenna_closure.rst
+layout_ac1,2026-12-21,cbfcd3e,finish,0.076,0.000,0.133,3.5% of die,0,,,antenna repair held back (PNR_ANTENNA_REPAIR=0); ECO closure took 229 and 3 violating nets to 0 with 196 diodes and 52 jumps; flow's own timing; see antenna_closure.rst

@@ -1,0 +1,180 @@
+..
+   ============================================================================
+   antenna_closure.rst
+   Closure of residual antenna violations in the ECO stage
+   ============================================================================
+
+============================================
+Closure of Residual Antenna Violations (AC1)
+============================================
+
+1 Closure
+=========
+
+Long nets collect enough Metal2 to Metal5 to break the cumulative area
+ratio of 200 of the technology LEF at the gates that they drive. The router
+repairs them after global routing and again at the end of detailed routing,
+but its repair of the global route is undone in part when the detailed route
+moves the wires, and the ECO's timing repair reroutes nets after both, so a
+net can reach the end of the ECO stage still in violation. The ECO stage now
+ends with ``flow/antenna.tcl``, which closes them on the routed database in
+three steps:
+
+1. ``check_antennas`` writes its report, and every line of it is read. A line
+   of an unknown form, a violation outside a net, pin and layer, or a count
+   of nets that differs from the command's own stops the stage.
+2. Each violating gate pin gets an ``sg13g2_antennanp`` on the nearest free
+   sites of the rows within 10 um of the pin in x and in y. The diode is
+   placed FIRM in the row's orientation and connected to the net, the
+   placement is checked, and only the nets that gained a diode lose their
+   wires and are routed again.
+3. Pins that have no free site in reach, and any net that a diode did not
+   cure, are left to ``repair_antennas -jumper_only`` on the detailed wires,
+   which breaks the violating run with a jump to the layer above near the
+   gate and adds no cell. This call acts on every net still in violation,
+   and at that point these are the only ones.
+
+``make antenna-report-test`` runs the report reader on a report of two nets
+taken from run AC1 and on three broken copies of it (an unknown line, an
+unknown mark, a missing net line). It passes the first and stops on each of
+the others. With the reader's catch-all error removed it failed on two of
+the four cases.
+
+2 Run
+=====
+
+Run AC1 is ``make layout PNR_THREADS=4 PNR_ANTENNA_REPAIR=0`` on a copy of the
+routed snapshot of commit ``a10fe78``, at commit ``cbfcd3e``. The keys of
+the stages through the clock tree were unchanged, so the run started at
+``6_route``. With ``PNR_ANTENNA_REPAIR=0`` the route stage skips
+``repair_antennas`` and every detailed route of the run skips the router's
+own antenna cure (``tools/README.rst``), so the violations that the router
+would have repaired reach the ECO stage. Both ECO rounds (``7_eco_1`` and
+``7_eco``) ran the closure. The stages took 244, 178, 134 and 7 s and the
+GDS 232 s.
+
+The table gives the counts of ``check_antennas`` at each point of run AC1.
+
+==============================================  ====  ====  ===========================
+Point of the run                                Nets  Pins  Action
+==============================================  ====  ====  ===========================
+``6_route``, global route, repair held back     4     4     none
+``6_route``, detailed route, cure held back     230   240   none
+``7_eco_1``, after the timing repair            229   240   194 diodes on 186 nets
+``7_eco_1``, after the diodes                   47    48    50 jumps on 47 nets
+``7_eco_1``, after the jumps                    0     0
+``7_eco``, after the timing repair              3     4     2 diodes on 2 nets
+``7_eco``, after the diodes                     2     3     2 jumps on 2 nets
+``7_eco``, after the jumps                      0     0
+``8_finish``                                    0     0
+==============================================  ====  ====  ===========================
+
+Of the 240 violating pins after routing, 235 were standard-cell inputs and
+5 were SRAM inputs. The violations lay on Metal4 (161 layer entries),
+Metal3 (114), Metal2 (30) and Metal5 (9). Each diode stood 5.2 um from its
+pin on average (x and y distance added), 17.1 um at most. The 48 pins
+without a free site (46 and 2 in the two rounds) were 43 cell inputs in
+full rows and 5 SRAM pins with no free site within 10 um of their edge.
+After the diodes 48 pins in ``7_eco_1`` and 3 in ``7_eco`` were still in
+violation, against 46 and 2 pins without a free site, and the jumps
+cleared them all. The finish stage counted 0 antenna and 0 routing rule
+violations, and the final report of the flow read setup +0.076 ns and hold
++0.133 ns with no negative slack.
+
+In the snapshot itself, whose router repaired as usual, ``repair_antennas``
+found 4 nets at global route, the detailed route's own cure found and
+cleared 231, and the ECO stage found none. The closure read 0 violations on
+its ``7_eco.odb`` and changed nothing.
+
+Some lines of the logs and reports of run AC1:
+
+.. code-block:: text
+
+   6_route.antenna.rpt:
+   Net: _00006_
+     Pin:   sync_hold10284/A (sg13g2_dlygate4sd1_1)
+       Layer: Metal3
+         Cumulative area ratio:  426.98
+         Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+   7_eco_1.log:
+   antenna: 229 violations after routing
+   antenna: antenna_7_eco_1_0 at (947.04, 619.92) um, 8.67 um from sync_hold10284/A
+   antenna: no free site within 10.0 um of u_core.u_mem_s2.u_clock_gate.u_cell/SCE
+   antenna: 194 diodes on 186 nets, which are routed again
+   antenna: 47 violations after the diodes, 46 pins without a free site
+   [INFO GRT-0302] Inserted 50 jumpers for 47 nets.
+   antenna: 229 violations before the closure, 0 after
+
+   8_finish.log:
+   finish: 0 antenna violations, 0 routing rule violations
+
+3 Antenna rules at sign-off
+===========================
+
+Sign-off's ``antenna`` check was run on run AC1 with ``signoff run
+signoff/pcmrx.toml --only antenna,routing,placement -j 4`` (output in
+``build/signoff/antenna_h``), on ``build/pnr/final_views.odb`` (SHA-256
+``5d90397c``). The kit's own antenna deck was run on the filled,
+seal-ringed GDS of run AC1 (SHA-256 ``0c8666f4``) with ``run_drc.py
+--path=build/final/pcmrx.gds --antenna_only --density_thr=4``, which took
+51 minutes.
+
+The table gives the antenna rules of each run and what it found.
+
+==========================================  ======================  =========================
+Rule                                        Sign-off ``antenna``    Kit deck ``antenna.drc``
+==========================================  ======================  =========================
+Contact, cumulative area ratio 30           run: 0 nets             not in the deck
+Metal1 to TopMetal2, cumulative area        run: 0 nets             run: 0 markers
+ratio 200 (Ant.b), with a diode above
+0.16 um2 3200 (LEF) or 20000 (Ant.e)
+Via1 to TopVia2, area ratio 20 (Ant.d),     run: 0 nets             run: 0 markers
+with a diode 80 (LEF) or 500 (Ant.f)
+GatPoly on field oxide, ratio 200 (Ant.a)   not run                 run: 0 markers
+Contact area, ratio 20 (Ant.c)              not run                 run: 0 markers
+Diode area at least 0.16 um2 (Ant.g)        not run                 run: 0 markers
+Diodes in the right well (Ant.h, Ant.i)     not run                 run: 0 markers
+==========================================  ======================  =========================
+
+Sign-off's check runs ``check_antennas`` in a fresh OpenROAD session by the
+technology LEF's rules, on the wires of the database and the gate and
+diffusion areas of the cell LEFs. It passed, 1 of 1 items: ``0 nets break
+an antenna rule``. The same run passed ``routing`` (5 of 5, no router
+marker, open or short) and ``placement`` (3 of 3), so the diodes stand on
+legal sites and the jumps left no rule broken. The rules that the LEF does
+not state (Ant.a, Ant.c, Ant.g to Ant.i) are drawn-layer rules, which only
+the kit's deck reads from the GDS. Sign-off's ``drc`` check runs the kit's
+main and density rules and not ``antenna.drc``, an optional deck of
+``run_drc.py``, so those rules stand in no sign-off check. The kit's deck
+wrote 31 rule categories and no marker. Note that the deck counts a
+driver's diffusion that only a higher metal joins to the gate as a diode,
+so its Ant.e and Ant.f limits apply to most nets and it is weaker than the
+LEF rules on them.
+
+Some lines of the two runs:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 12 s
+   PASS  antenna      1 of 1 items passed, 74 s
+           note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of bondpad_70x70, sg13g2_IOPadOut16mA
+   PASS  routing      5 of 5 items passed, 553 s
+
+   Executing rule Ant.i
+   KLayout DRC Check Passed: No DRC violations detected in the layout.
+
+4 Not checked
+=============
+
+Neither check judges the inputs of the output pads and bond pads, whose
+LEF gives no gate area (``ANT-9312``, 50 ``c2p`` pins). The stricter copy
+of the kit's deck, which counts only real diodes, was not run. The report
+of the closure after its diodes is overwritten by the next check, so the
+pins still in violation at that point were counted and not named. The jumps
+that ``repair_antennas -jumper_only`` made were counted from its log and
+not inspected one by one. Only sign-off's ``antenna``, ``routing`` and
+``placement`` checks were run on run AC1. DRC_LVS The timing of run AC1, whose
+router did not repair antennas, was not judged by sign-off and is no
+layout to sign off. With the router's repair in place, the closure acted
+only on the snapshot's ``7_eco.odb`` as described in section 2.
