@@ -32,7 +32,9 @@ three steps:
    cure, are left to ``repair_antennas -jumper_only`` on the detailed wires,
    which breaks the violating run with a jump to the layer above near the
    gate and adds no cell. This call acts on every net still in violation,
-   and at that point these are the only ones.
+   and at that point these are the only ones. Jumps on detailed wires are
+   the router's own reading of this command, which OpenROAD applies to
+   global routes, so a change of router must see this step work again.
 
 ``make antenna-report-test`` runs the report reader on a report of two nets
 taken from run AC1 and on three broken copies of it (an unknown line, an
