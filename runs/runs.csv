@@ -14,3 +14,4 @@ layout_f,2026-12-21,961fddb,signoff,-0.399,-9.7,0.007,3.3% of die,0,45286,758350
 signoff_s1,2026-12-21,424bf31,signoff,-0.369,-9.000,-0.041,,0,31731,563159,whole sign-off on layout run C; see signoff_first.rst
 scan_order,2026-12-21,4b87490,place,0.645,0.000,,2.3% of die,,,,scan chains with rising-edge heads and tails; shift setup at scan_in[6] 20.222 ns at placement; see scan_order.rst
 handoff_h1,2026-12-21,5c5d0f6,handoff,-0.887,,-0.089,,,,,timing model sessions on sign-off's parasitics; see handoff_first.rst
+layout_ac1,2026-12-21,cbfcd3e,finish,0.076,0.000,0.133,3.5% of die,0,,,antenna repair held back (PNR_ANTENNA_REPAIR=0); ECO closure took 229 and 3 violating nets to 0 with 196 diodes and 52 jumps; flow's own timing; see antenna_closure.rst
