@@ -41,6 +41,13 @@ module scan_shift_tb;
     );
 
     // ------------------------------------------------------------------------
+    // Chain order of the netlist
+    // ------------------------------------------------------------------------
+    // Lengths, inversions and the Q of every flop by its chain position, as
+    // the chain tracer read them from the netlist under test
+    `include "scan_chain_order.svh"
+
+    // ------------------------------------------------------------------------
     // Shift clock
     // ------------------------------------------------------------------------
     initial begin
@@ -63,16 +70,38 @@ module scan_shift_tb;
     int limit;
     int errors;
     int shown;
+    int order_errors;
+    int order_shown;
 
     function automatic bit expected_bit(int chain, int cycle);
-        return stream[chain][cycle - length[chain]];
+        return stream[chain][cycle - length[chain]] ^ CHAIN_OUT_INVERTED[chain];
     endfunction
+
+    // Each flop takes its predecessor's bit once between two samples, so
+    // the flop at position p holds the bit driven p + 1 cycles earlier.
+    task automatic check_positions(int cycle);
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            for (int position = 0; position < CHAIN_LENGTH[chain] && position < cycle; position++) begin
+                bit expected;
+                expected = stream[chain][cycle - 1 - position] ^ CHAIN_INVERTED[chain][position];
+                if (chain_q[chain][position] !== expected) begin
+                    order_errors++;
+                    if (order_shown < 10) begin
+                        $display("scan: chain %0d position %0d cycle %0d holds %b, expected %b",
+                                 chain, position, cycle, chain_q[chain][position], expected);
+                        order_shown++;
+                    end
+                end
+            end
+        end
+    endtask
 
     initial begin
         int cycle;
         int longest;
         int total;
         int shortest;
+        int mismatched;
         int seed;
         bit found_all;
 
@@ -84,8 +113,10 @@ module scan_shift_tb;
             seed = 1;
         void'($urandom(seed));
         limit  = flop_count + 1;
-        errors = 0;
-        shown  = 0;
+        errors       = 0;
+        shown        = 0;
+        order_errors = 0;
+        order_shown  = 0;
         for (int chain = 0; chain < CHAINS; chain++)
             length[chain] = 0;
 
@@ -119,9 +150,10 @@ module scan_shift_tb;
 
             // sample in the second half of the cycle, after both edges
             #(PERIOD_NS * 0.25);
+            check_positions(cycle);
             for (int chain = 0; chain < CHAINS; chain++) begin
                 if (length[chain] == 0) begin
-                    if (scan_out[chain] === 1'b1 && cycle > 0)
+                    if (scan_out[chain] === !CHAIN_OUT_INVERTED[chain] && cycle > 0)
                         length[chain] = cycle;
                 end else if (scan_out[chain] !== expected_bit(chain, cycle)) begin
                     errors++;
@@ -152,13 +184,17 @@ module scan_shift_tb;
         end
 
         // verdict
-        total    = 0;
-        shortest = flop_count;
+        total      = 0;
+        mismatched = 0;
+        shortest   = flop_count;
         for (int chain = 0; chain < CHAINS; chain++) begin
             if (length[chain] == 0)
                 $display("scan: chain %0d never showed its marker in %0d cycles", chain, flop_count + 1);
             else
-                $display("scan: chain %0d shifts through %0d flops", chain, length[chain]);
+                $display("scan: chain %0d shifts through %0d flops, %0d in the netlist's order",
+                         chain, length[chain], CHAIN_LENGTH[chain]);
+            if (length[chain] != CHAIN_LENGTH[chain])
+                mismatched++;
             total += length[chain];
             shortest = (length[chain] < shortest) ? length[chain] : shortest;
         end
@@ -166,10 +202,14 @@ module scan_shift_tb;
             $error("scan: a chain is broken");
         else if (total != flop_count)
             $error("scan: the chains shift through %0d stages, but the netlist holds %0d flip-flops", total, flop_count);
+        else if (mismatched > 0)
+            $error("scan: %0d chains shift through another number of flops than the netlist stitches", mismatched);
         else if (errors > 0)
             $error("scan: %0d bits came out wrong", errors);
+        else if (order_errors > 0)
+            $error("scan: %0d flop values out of the netlist's chain order", order_errors);
         else
-            $display("scan: PASS, %0d flops in %0d chains of %0d to %0d, %0d cycles at %.0f ns",
+            $display("scan: PASS, %0d flops in %0d chains of %0d to %0d in the netlist's order, %0d cycles at %.0f ns",
                      total, CHAINS, shortest, longest, cycle, PERIOD_NS);
         $finish;
     end
