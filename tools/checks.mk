@@ -54,19 +54,36 @@ check-inputs:
 # -----------------------------------------------------------------------------
 # Scan shift on the netlist
 # -----------------------------------------------------------------------------
-# test_mode and scan_en high, clk at 40 ns. The bench counts each chain by a
-# marker and then compares random data at every scan_out.
+# test_mode and scan_en high, clk at 40 ns. The chain order is traced from the
+# netlist, and from the layout's DEF where one is given, into an include of
+# the bench. The bench counts each chain by a marker, compares random data at
+# every scan_out and every flop's Q against its position in the chain.
+CHECK_SCAN_DEF ?= $(CHECK_DEF)
+
 check-scan: check-inputs
 	@test -s "$(CHECK_NETLIST)" || { echo "check-scan: FAIL, no netlist $(CHECK_NETLIST)"; exit 1; }
-	@printf '%s\n' +define+FUNCTIONAL $(CHECK_MODELS) tb/bondpad_70x70.sv $(CHECK_NETLIST) tb/scan_shift_tb.sv \
-	    > $(CHECK_DIR)/scan.f
+	@test -z "$(CHECK_SCAN_DEF)" || test -s "$(CHECK_SCAN_DEF)" \
+	    || { echo "check-scan: FAIL, no layout $(CHECK_SCAN_DEF)"; exit 1; }
+	@rm -f $(CHECK_DIR)/scan_chain_order.svh $(CHECK_DIR)/scan_chains.txt
+	@python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) $(if $(CHECK_SCAN_DEF),--def $(CHECK_SCAN_DEF)) \
+	    --report $(CHECK_DIR)/scan_chains.txt --include $(CHECK_DIR)/scan_chain_order.svh \
+	    > $(CHECK_DIR)/scan_chains.log 2>&1; \
+	status=$$?; \
+	grep -E '^chains: [0-9]+ flops|FAIL' $(CHECK_DIR)/scan_chains.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^chains: [0-9]* flops in' $(CHECK_DIR)/scan_chains.log; then \
+	    tail -5 $(CHECK_DIR)/scan_chains.log; \
+	    echo "check-scan: FAIL, chains not traced in $(CHECK_NETLIST), see $(CHECK_DIR)/scan_chains.log"; exit 1; \
+	fi
+	@printf '%s\n' +define+FUNCTIONAL +incdir+$(CHECK_DIR) $(CHECK_MODELS) tb/bondpad_70x70.sv $(CHECK_NETLIST) \
+	    tb/scan_shift_tb.sv > $(CHECK_DIR)/scan.f
 	@flops=$$(grep -cE '$(CHECK_FLOP_CELLS)' $(CHECK_NETLIST)); \
+	start=$$(date +%s); \
 	$(CHECK_SIM) -f $(CHECK_DIR)/scan.f --top scan_shift_tb -nospecify +flops=$$flops \
 	    > $(CHECK_DIR)/scan.log 2>&1; \
 	status=$$?; \
 	result=$$(grep -E '^scan: PASS' $(CHECK_DIR)/scan.log | sed 's/^scan: PASS, //'); \
 	if [ $$status -eq 0 ] && [ -n "$$result" ]; then \
-	    echo "check-scan: PASS, $$result ($(CHECK_NETLIST))"; \
+	    echo "check-scan: PASS, $$result, $$(( $$(date +%s) - start )) s ($(CHECK_NETLIST))"; \
 	else \
 	    grep -iE 'error|^scan: ' $(CHECK_DIR)/scan.log | head -20; \
 	    echo "check-scan: FAIL on $(CHECK_NETLIST), see $(CHECK_DIR)/scan.log"; exit 1; \
