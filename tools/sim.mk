@@ -103,3 +103,114 @@ bench-summary:
 
 bench-clean:
 	rm -rf $(BENCH_DIR)/obj $(BENCH_DIR)/cache $(BENCH_DIR)/run.*
+
+# =============================================================================
+# Final netlist with sign-off delays
+# =============================================================================
+GATES_DIR     ?= $(BUILD)/gates
+GATES_NETLIST ?= $(BUILD)/pnr/final.v
+GATES_CORNER  ?= slow_1p08V_125C
+GATES_SPEF    ?= $(BUILD)/signoff/parasitics/parasitics/$(GATES_CORNER).spef
+GATES_SDF     ?= $(GATES_DIR)/final_slow.sdf
+GATES_SDF_RUN := $(GATES_DIR)/final_slow_func.sdf
+GATES_THREADS ?= 4
+GATES_FAULT_MACRO ?= 11
+GATES_MACROS  := 14
+
+# March C- with two backgrounds: five write and five read passes over 512
+# words each, and twice that in mbist_fault, which starts MBIST again
+# without the fault
+GATES_BIST_ACCESSES_mbist       := 5120
+GATES_BIST_ACCESSES_mbist_fault := 10240
+GATES_FILES   := $(filter-out $(BENCH_PADS),$(BENCH_MODELS)) $(BENCH_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+                 tb/bondpad_70x70.sv $(GATES_NETLIST) $(BENCH_FILES) tb/bist_port_monitor.sv \
+                 tb/reset_release_monitor.sv
+STA           ?= sta
+
+export PLATFORM_DIR
+
+.PHONY: gates-run gates-mbist gates-clean
+
+# -----------------------------------------------------------------------------
+# Parasitics and SDF
+# -----------------------------------------------------------------------------
+# The parasitics are the sign-off extraction's, from its own run folder.
+$(GATES_SPEF):
+	signoff run signoff/$(NAME).toml --only parasitics --out $(BUILD)/signoff/parasitics -D build=$(BUILD) -j $(GATES_THREADS) \
+	    > $(GATES_DIR).parasitics.log 2>&1 || { tail -5 $(GATES_DIR).parasitics.log; exit 1; }
+	@test -s $@ || { echo "gates: sign-off wrote no $@, see $(GATES_DIR).parasitics.log"; exit 1; }
+
+# Drivers that the extraction leaves out: input ports, pad pins on the bond
+# pad nets and the open outputs of spare cells
+GATES_UNANNOTATED := ^ *([a-z_]+(\[[0-9]+\])?|.*u_pad_[a-z_]+/pad|u_spare_[a-z]+_[0-9]+_[a-z0-9]+_[0-9]+_[0-9]+/[A-Z]+) *$$
+
+# OpenSTA writes the SDF, because it is the sign-off timer: laypnr's
+# write_sdf gave clock buffers up to 0.16 ns less on the same parasitics.
+$(GATES_SDF): $(GATES_NETLIST) $(GATES_SPEF) flow/write_sdf.tcl flow/settings.tcl
+	@mkdir -p $(GATES_DIR)
+	@SDF_NETLIST=$(GATES_NETLIST) SDF_SPEF=$(GATES_SPEF) SDF_OUTPUT=$@.new \
+	    $(STA) -no_init -exit -threads $(GATES_THREADS) flow/write_sdf.tcl > $(GATES_DIR)/sdf.log 2>&1 \
+	    || { tail -5 $(GATES_DIR)/sdf.log; echo "gates: SDF FAILED, see $(GATES_DIR)/sdf.log"; exit 1; }
+	@awk '/partially unannotated/ { listing = 0; next } /unannotated drivers/ { listing = 1; next } listing' \
+	    $(GATES_DIR)/sdf.log > $(GATES_DIR)/sdf.unannotated.txt
+	@grep -vE '$(GATES_UNANNOTATED)' $(GATES_DIR)/sdf.unannotated.txt > $(GATES_DIR)/sdf.unexpected.txt; \
+	if [ -s $(GATES_DIR)/sdf.unexpected.txt ] || ! grep -q 'unannotated drivers' $(GATES_DIR)/sdf.log; then \
+	    head -5 $(GATES_DIR)/sdf.unexpected.txt; \
+	    echo "gates: SDF FAILED, drivers without parasitics, see $(GATES_DIR)/sdf.unexpected.txt"; exit 1; \
+	fi
+	@echo "gates: $$(wc -l < $(GATES_DIR)/sdf.unannotated.txt) drivers without parasitics, all ports, pads or spare cells"
+	@test -s $@.new && mv $@.new $@
+	@echo "gates: $@ from $(GATES_SPEF)"
+
+# The runs keep scan_en at 0, where SCD is unused. The cell models check
+# SCD setup and hold whatever SCE holds, and chains link flip-flops of
+# different clocks, so those checks would fire on every edge of a chain
+# neighbour in another domain. The SDF of the runs leaves them out.
+GATES_SCD_CHECKS := ^ *\((SETUP|HOLD) \((posedge|negedge) SCD\)
+
+$(GATES_SDF_RUN): $(GATES_SDF)
+	@grep -vE '$(GATES_SCD_CHECKS)' $< > $@.new || { echo "gates: SDF filter FAILED"; exit 1; }
+	@echo "gates: $$(grep -cE '$(GATES_SCD_CHECKS)' $<) SCD checks left out of $@"
+	@mv $@.new $@
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+# The SDF is annotated at the chip instance of the bench, with the macros
+# timed at their pins. Timing checks report only, into tchk.TEST.txt, and a
+# violation after the release of rst_n fails the run unless it lies on the
+# first stage of a synchronizer, which samples an unrelated clock by design,
+# or on the second stage of a reset synchronizer, whose reset is released
+# at any phase of its clock.
+GATES_SYNC_STAGES := \.stage1_q\$$|reset_sync\.stage2_q\$$
+
+$(GATES_DIR)/files.f: tools/sim.mk $(GATES_NETLIST)
+	@mkdir -p $(GATES_DIR)
+	printf '%s\n' +define+FUNCTIONAL $(GATES_FILES) > $@
+
+gates-run: $(GATES_DIR)/files.f $(GATES_SDF_RUN)
+	@test -n "$(TEST)" || { echo "gates-run: name the run, e.g. TEST=mbist"; exit 1; }
+	@echo "gates: $(TEST) on $(GATES_NETLIST) with $(GATES_SDF_RUN)"
+	@rm -f $(GATES_DIR)/run.$(TEST).result
+	@start=$$(date +%s.%N); \
+	poppy sim -f $(GATES_DIR)/files.f --top $(BENCH_TOP) --cache $(GATES_DIR)/cache --threads $(GATES_THREADS) \
+	    -sdf max:$(BENCH_TOP).dut=$(GATES_SDF_RUN) -tchk_report $(GATES_DIR)/tchk.$(TEST).txt \
+	    +test=$(TEST) +period_ns=$(BENCH_PERIOD) +fault_macro=$(GATES_FAULT_MACRO) \
+	    > $(GATES_DIR)/run.$(TEST).log 2>&1; \
+	code=$$?; \
+	seconds=$$(awk "BEGIN { printf \"%.0f\", $$(date +%s.%N) - $$start }"); \
+	python3 tools/gates_verdict.py --test $(TEST) --log $(GATES_DIR)/run.$(TEST).log \
+	    --tchk $(GATES_DIR)/tchk.$(TEST).txt --macros $(GATES_MACROS) --accesses $(or $(GATES_BIST_ACCESSES_$(TEST)),0) \
+	    --sync '$(GATES_SYNC_STAGES)' --exit $$code --seconds $$seconds \
+	    | tee $(GATES_DIR)/run.$(TEST).result; \
+	grep -q '^gates: PASS' $(GATES_DIR)/run.$(TEST).result
+
+gates-mbist:
+	@status=0; \
+	for run in mbist mbist_fault; do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory gates-run TEST=$$run || status=1; \
+	done; \
+	exit $$status
+
+gates-clean:
+	rm -rf $(GATES_DIR)
