@@ -30,8 +30,10 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
                 $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                 $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-# Flip-flops of every kind in a netlist, by their cell names
-CHECK_FLOP_CELLS := ^\s*sg13g2_s?e?df[a-z]*_[0-9]+\s
+# Flip-flops of every kind in a netlist, by their cell names. The spare
+# groups' flip-flops have tied inputs and stand outside the chains.
+CHECK_FLOP_CELLS  := ^\s*sg13g2_s?e?df[a-z]*_[0-9]+\s
+CHECK_SPARE_FLOPS := ^\s*sg13g2_[a-z0-9_]+\s+u_spare_
 
 CHECK_SIM = poppy sim --cache $(CHECK_DIR)/cache --threads $(CHECK_THREADS)
 
@@ -76,7 +78,7 @@ check-scan: check-inputs
 	fi
 	@printf '%s\n' +define+FUNCTIONAL +incdir+$(CHECK_DIR) $(CHECK_MODELS) tb/bondpad_70x70.sv $(CHECK_NETLIST) \
 	    tb/scan_shift_tb.sv > $(CHECK_DIR)/scan.f
-	@flops=$$(grep -cE '$(CHECK_FLOP_CELLS)' $(CHECK_NETLIST)); \
+	@flops=$$(grep -E '$(CHECK_FLOP_CELLS)' $(CHECK_NETLIST) | grep -cvE '$(CHECK_SPARE_FLOPS)'); \
 	start=$$(date +%s); \
 	$(CHECK_SIM) -f $(CHECK_DIR)/scan.f --top scan_shift_tb -nospecify +flops=$$flops \
 	    > $(CHECK_DIR)/scan.log 2>&1; \
@@ -117,6 +119,30 @@ check-reset-rtl: check-inputs
 check-reset-netlist: check-inputs
 	@test -s "$(CHECK_NETLIST)" || { echo "check-reset: FAIL netlist, no netlist $(CHECK_NETLIST)"; exit 1; }
 	$(call check_reset_run,netlist,tb/bondpad_70x70.sv $(CHECK_NETLIST),-nospecify)
+
+# -----------------------------------------------------------------------------
+# Final netlist
+# -----------------------------------------------------------------------------
+# MBIST and its planted fault with the sign-off delays, scan shift in the
+# layout's chain order and the reset outputs, all on the routed netlist. Each
+# runs, and the target fails if any of them failed.
+FINAL_NETLIST ?= $(BUILD)/pnr/final.v
+FINAL_DEF     ?= $(BUILD)/pnr/final.def
+
+.PHONY: checks-final
+
+checks-final:
+	@test -s $(FINAL_NETLIST) && test -s $(FINAL_DEF) \
+	    || { echo "checks-final: FAIL, no $(FINAL_NETLIST) or $(FINAL_DEF)"; exit 1; }
+	@status=0; failed=""; \
+	for target in gates-mbist check-scan check-reset-netlist; do \
+	    $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target \
+	        GATES_NETLIST=$(FINAL_NETLIST) CHECK_NETLIST=$(FINAL_NETLIST) CHECK_DEF=$(FINAL_DEF) \
+	        || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "checks-final: PASS ($(FINAL_NETLIST))"; \
+	else echo "checks-final: FAIL:$$failed"; fi; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Utilization, decaps and spare cells of the layout
