@@ -3,18 +3,15 @@
 # scan_chains.py
 # Scan chain order traced from a netlist and a DEF
 # ============================================================================
-"""Trace every scan chain from its scan_in pad to its scan_out pad.
-
-The order is read from the connectivity alone, through the buffers and delay
-cells that the layout may have put on a chain link. When a DEF is given, its
-chains must be the netlist's, flop for flop.
-"""
+"""Scan chains from their scan_in pads to their scan_out pads."""
 
 import argparse
 import re
 import sys
 
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
+
+# Buffers, delay cells and inverters that the layout may put on a chain link
 PASS_CELLS = {
     re.compile(r"^sg13g2_(buf|dlygate|dlyb)"): ("A", "X", False),
     re.compile(r"^sg13g2_inv_"): ("A", "Y", True),
