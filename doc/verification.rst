@@ -271,18 +271,121 @@ the kind that sign-off runs. ``make bench-run TEST=NAME`` runs one. Logs and a r
 ============
 
 Three short checks of the project stand beside the testbench. ``make checks`` runs all three, and each was seen to
-fail on a planted fault (a broken or swapped chain link, a flop left without reset, too few decap cells).
+fail on a planted fault (a broken or swapped chain link, a flop left without reset, too few decap cells). Section 6
+runs the first two, and the testbench's MBIST runs, on the final netlist.
 
 ==================  ==================================================================================================
 Check               What it shows
 ==================  ==================================================================================================
 ``check-scan``      On the placed or final netlist with the kit's cell models, ``test_mode`` = 1 and ``scan_en`` = 1,
-                    ``clk`` at 40 ns: every chain passes a marker and random data from its ``scan_in`` to its
-                    ``scan_out``, and the chain lengths add up to the netlist's flip-flop count, which also shows that
-                    the falling-edge flip-flops lead their chain (6,334 flip-flops in 7 chains of 904 to 905)
+                    ``clk`` at 40 ns. The chain order is traced from the netlist through buffers and inverters, and
+                    must be the same in the layout's DEF (``scripts/scan_chains.py``). Every chain passes a marker
+                    and random data from its ``scan_in`` to its ``scan_out`` in exactly the traced length, the Q of
+                    every flip-flop holds in every cycle the bit that its traced position gives, and the lengths add
+                    up to the netlist's flip-flop count outside the spare groups, which also shows that the
+                    falling-edge flip-flops lead their chain
 ``check-reset``     Four-state, on the RTL and on the netlist: with every clock running, ``rst_n`` low for 2 us and then
                     released, ``tdm_tx``, ``ring_sdo`` and ``alarm`` carry no X or Z for three idle frames
 ``check-physical``  On the layout: starting utilization within one point of 56% of the row area, decap cells at
                     least 5% of the row area, spare cells 1.5% to 2.5% of the instances with tied inputs, and no core
                     point more than 200 um from a spare group
 ==================  ==================================================================================================
+
+6 Final netlist
+===============
+
+The routed, scan-inserted netlist ``build/pnr/final.v`` (physical-only cells removed) is the netlist that is handed
+over with the GDS. ``make checks-final`` runs the three parts below on it and on ``build/pnr/final.def``, and fails
+if any of them fails.
+
+==================  =======================  =======================================================================
+Part                Target                   What it shows
+==================  =======================  =======================================================================
+MBIST               ``gates-mbist``          the ``mbist`` and ``mbist_fault`` runs of the testbench at 120 MHz,
+                                             four-state, with the slow-corner delays of the sign-off extraction
+Scan shift          ``check-scan``           section 5, with the chain order traced from the final netlist and DEF
+Reset outputs       ``check-reset-netlist``  section 5, on the final netlist
+==================  =======================  =======================================================================
+
+6.1 Timed MBIST runs
+--------------------
+
+The sign-off extraction of the routed layout (``signoff run signoff/pcmrx.toml --only parasitics``) writes one SPEF a
+corner. OpenSTA reads the final netlist with the slow-corner libraries (1.08 V, 125 C), the loads and drivers of the
+functional constraints and the slow SPEF, and writes an SDF (``flow/write_sdf.tcl``). The constraints' derates and
+constants are taken off first, because the SDF carries plain slow-corner delays and one netlist runs functional and
+MBIST logic. The simulator annotates that SDF on the chip and times the macros at their pins. Timing checks report
+without changing any value.
+
+A run passes when the bench ends with ``BENCH PASS`` as for the RTL and every delay path of the SDF was annotated. No
+timing check may fail after the first release of ``rst_n``, except on the first stage of a synchronizer or the second
+stage of a reset synchronizer, which sample an unrelated clock or release by design. A monitor bound into every macro
+must count exactly 5,120 BIST writes and 5,120 BIST reads (March C- on two backgrounds), 10,240 in ``mbist_fault``,
+which starts MBIST twice, with no functional enable among them. ``mbist_fault`` holds bit 37 of ``A_DOUT`` high in one
+macro (``+fault_macro``, 11 or S5 in these runs) and checks that MBIST reports that macro's fail bit alone, the failed
+flag, the alarm cause and ``alarm``, and that a second start without the fault clears them.
+
+The following is not checked in these runs.
+
+- The 37 port nets between the pads and the bond pads have no parasitics in the extraction, so their pads are timed
+  with the constraints' loads alone. The open outputs of the spare cells have none either.
+- The macros' conditional setup and hold checks on address, data and mask pins (1,112 a macro) are not applied,
+  because the functional SRAM model has no specify block. The SRAM input timing rests on static timing.
+- The SDF gives the reset-to-Q arcs of the flip-flops 0 ns.
+- Setup and hold of the scan data pins (SCD) are left out of the SDF of these runs. With ``scan_en`` at 0 the pin is
+  unused, but the cell models check it whatever SCE holds, and chain links from another clock domain made them fail.
+
+6.2 Results
+-----------
+
+The figures below were measured by ``make checks-final`` in run N1 (``runs/final_netlist_tests.rst``), on the final
+netlist of the layout listed there. The reset check's time is that of the same check run alone.
+
+===============  =================================================================================  ========
+Part             Figure                                                                             Run time
+===============  =================================================================================  ========
+``mbist``        pass, ``mbist_cycles`` 71,373, 14 macros with 5,120 BIST writes and reads each,    1,093 s
+                 no timing check failed after reset (30 on synchronizer first stages)
+``mbist_fault``  pass, fault in S5 (bit 37 of ``A_DOUT`` held high) reported as fail bit 11 alone,  448 s
+                 then cleared by a second start; ``mbist_cycles`` 71,373 for both starts, 10,240
+                 BIST writes and reads in each macro
+``check-scan``   pass, 6,334 flip-flops in 7 chains of 904 to 905 in the traced order, netlist and  2 s
+                 DEF agree, 1,875 shift cycles at 40 ns
+``check-reset``  pass, ``tdm_tx``, ``ring_sdo`` and ``alarm`` known for three frames after reset    6 s
+===============  =================================================================================  ========
+
+The table gives the chain lengths of the final netlist.
+
+=======  ======  ==========================================  ==========================================
+Chain    Flops   First flip-flop                             Last flip-flop
+=======  ======  ==========================================  ==========================================
+0        905     ``u_core.u_bmu.late_pick_q[1][0]``          ``u_core.u_bmu.best_distance_q[0][12]``
+1        905     ``u_core.u_bmu.pair_mask_q[1]``             ``u_core.u_bmu.late_pick_q[1][1]``
+2        905     ``u_core.u_mem_s4.expected_odd_2``          ``u_core.u_mem_s5.expected_even_2``
+3        905     ``u_core.u_ring.held_address[4]``           ``u_core.u_mem_s4.expected_odd_1``
+4        905     ``u_core.u_ring.shift[13]``                 ``u_core.u_mem_s3.read_pending``
+5        905     ``u_core.u_tdm.tx_shift[3][6]``             ``u_core.u_egress_fifo.storage[5][16]``
+6        904     ``u_core.u_tdm.echo_sample[0]``             ``u_core.u_egress_fifo.storage[2][0]``
+=======  ======  ==========================================  ==========================================
+
+6.3 Bad inputs
+--------------
+
+Each part was seen to fail on the bad input listed below.
+
+=============  =========================================================  ===================================
+Part           Bad input                                                  Failure
+=============  =========================================================  ===================================
+MBIST          clock-to-``A_DOUT`` delay of S2 raised to 9 ns, above the  fail bit 8 (S2) alone, 16,408 setup
+               period, in a copy of the SDF                               failures on its read register,
+                                                                          ``BENCH FAIL``
+Scan shift     SCE of ``u_core.u_mem_s0.read_data_q[48]`` (chain 3,       a chain is broken, first X
+               position 100) tied to 0 in a copy of the netlist           at position 100
+Scan shift     SCD pins of ``read_data_q[48]`` and ``read_data_q[49]``    DEF and netlist differ
+               of S0 swapped in a copy of the DEF                         at position 90
+Reset outputs  RESET_B of ``u_core.u_regs.alarm_cause[0]`` tied high in   ``alarm`` X at 2521.0 ns
+               a copy of the netlist
+=============  =========================================================  ===================================
+
+A copy with the reset of ``u_core.u_regs.alarm`` itself removed passed, because that flip-flop loads a value of reset
+registers on every clock edge while ``rst_n`` is low.
