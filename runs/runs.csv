@@ -12,3 +12,4 @@ layout_c,2026-12-21,961fddb,signoff,-0.369,-9.0,-0.041,3.3% of die,0,,,timing re
 layout_e,2026-12-21,961fddb,signoff,-0.353,-8.7,-0.026,3.3% of die,0,,,two ECO rounds; electrical clean
 layout_f,2026-12-21,961fddb,signoff,-0.399,-9.7,0.007,3.3% of die,0,45286,758350,ECO setup margin 0.3 ns; hold and electrical clean; scan_in[6] shift setup -0.094
 signoff_s1,2026-12-21,424bf31,signoff,-0.369,-9.000,-0.041,,0,31731,563159,whole sign-off on layout run C; see signoff_first.rst
+final_n1,2026-12-21,ef474dd,gates,,,,,,,,timed mbist and mbist_fault with slow-corner SDF; scan shift and reset outputs on the final netlist of a layout snapshot; see final_netlist_tests.rst
