@@ -37,8 +37,8 @@ that gave it. Run S1 is the first whole sign-off run (`runs/signoff_first.rst`),
 | LVS | no violation | none | S1 |
 | Antennas | no violation | none | S1 |
 | Signal routing layers | Metal1 to Metal5 | core signals on Metal1 to Metal5; 37 port nets on TopMetal2 at their bond pads | S1 |
-| Scan chains | 7, within 5% | 7 chains of 904 to 905, shifted end to end | `make check-scan` |
-| MBIST | all 14 macros, simulated on the final netlist | 71,373 cycles, no fail, also on the final netlist | S1, bench `test=mbist` and gatesim |
+| Scan chains | 7, within 5% | 7 chains of 904 to 905 on the final netlist, shifted in the order traced from its netlist and DEF | N1, `make checks-final` |
+| MBIST | all 14 macros, simulated on the final netlist | 71,373 cycles, no fail, on the final netlist with the slow-corner SDF of the sign-off extraction, 5,120 BIST writes and reads in each macro; a planted read-data fault reported for its macro alone | N1 (`runs/final_netlist_tests.rst`), `make checks-final`; S1 gatesim |
 | Coverage | 90% of lines and branches | 99.5% and 99.2% | sign-off coverage of commit e01e5ba |
 | Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 19 of 20 | sign-off mutants of commit e01e5ba |
 
@@ -68,7 +68,8 @@ passed and failed steps. It took about 25 minutes on 15 cores.
 
 Other targets: `make synth`, `make place`, `make layout` (to the filled, seal-ringed GDS), `make handoff` (GDS, LEF,
 Liberty, netlist, SPEF and SDC in `build/handoff/`), `make bench`, `make bench-run TEST=workload`, `make checks`,
-`make model-test`, `make equiv`, `make signoff` (the whole sign-off). `build/` may be a link to a cache folder.
+`make model-test`, `make equiv`, `make checks-final` (timed MBIST runs, scan shift and reset outputs on the final
+netlist), `make signoff` (the whole sign-off). `build/` may be a link to a cache folder.
 
 ## Tools
 
