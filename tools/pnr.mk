@@ -171,26 +171,40 @@ $(PNR_DIR)/6_route.odb: $(PNR_DIR)/6_route.key | $(PNR_DIR)/5_cts.odb
 	$(call pnr_stage,6_route,$(PNR_ROUTE_STEPS),$(PNR_DIR)/5_cts.odb,$(PNR_CORNERS))
 
 # The ECO times the routed design on OpenROAD's extraction of its DEF, in
-# two rounds: the second catches what the rerouting of the first moved. The
+# three rounds: each catches what the rerouting of the one before moved. The
 # rerouting can also cost more than a round gains, so the round whose routed
-# result times better (hold met first, then setup) is kept.
+# result times best (hold met first, then setup) is kept. A round's result is
+# timed at the start of the next one, the last one's by a session of its own.
+PNR_ECO_PICK = awk '{ \
+	    if (best == "" || ($$3 >= 0) > (hold >= 0) || (($$3 >= 0) == (hold >= 0) && \
+	        ((hold >= 0 && $$2 > setup) || (hold < 0 && $$3 > hold)))) { best = $$1; setup = $$2; hold = $$3 } } \
+	    END { print best }'
+
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.key | $(PNR_DIR)/6_route.odb
 	$(call pnr_extract,6_route)
 	$(call pnr_stage,7_eco_1,$(PNR_ECO_STEPS),$(PNR_DIR)/6_route.odb,$(PNR_CORNERS),$(PNR_DIR)/6_route.spef)
 	$(call pnr_extract,7_eco_1)
 	$(call pnr_stage,7_eco_2,$(PNR_ECO_STEPS),$(PNR_DIR)/7_eco_1.odb,$(PNR_CORNERS),$(PNR_DIR)/7_eco_1.spef)
 	$(call pnr_extract,7_eco_2)
-	$(call pnr_stage,7_eco_timing,flow/eco_timing.tcl,$(PNR_DIR)/7_eco_2.odb,$(PNR_CORNERS),$(PNR_DIR)/7_eco_2.spef)
-	@first=$$(awk '/^eco: before the repair/ {on = 1} on && /^scene:/ {print}' $(PNR_DIR)/7_eco_2.log | $(PNR_WORST)); \
-	second=$$(grep '^scene:' $(PNR_DIR)/7_eco_timing.log | $(PNR_WORST)); \
-	test -n "$$first" && test -n "$$second" || { echo "pnr: ECO rounds without scene timing"; exit 1; }; \
-	choice=$$(echo "$$first $$second" | awk '{ \
-	    if (($$2 >= 0) != ($$4 >= 0)) print ($$2 >= 0 ? 1 : 2); \
-	    else if ($$2 < 0) print ($$2 >= $$4 ? 1 : 2); \
-	    else print ($$1 >= $$3 ? 1 : 2) }'); \
-	echo "pnr: ECO round 1 setup/hold $$first ns, round 2 $$second ns; round $$choice kept"; \
-	for suffix in odb def; do cp $(PNR_DIR)/7_eco_$$choice.$$suffix $(PNR_DIR)/7_eco.$$suffix; done; \
-	cp $(PNR_DIR)/7_eco_$$choice.log $(PNR_DIR)/7_eco.log
+	$(call pnr_stage,7_eco_3,$(PNR_ECO_STEPS),$(PNR_DIR)/7_eco_2.odb,$(PNR_CORNERS),$(PNR_DIR)/7_eco_2.spef)
+	$(call pnr_extract,7_eco_3)
+	$(call pnr_stage,7_eco_timing,flow/eco_timing.tcl,$(PNR_DIR)/7_eco_3.odb,$(PNR_CORNERS),$(PNR_DIR)/7_eco_3.spef)
+	@for round in 1 2 3; do \
+	    if [ $$round -lt 3 ]; then \
+	        log=$(PNR_DIR)/7_eco_$$((round + 1)).log; \
+	        lines=$$(awk '/^eco: before the repair/ {on = 1} on && /^scene:/ {print}' $$log); \
+	    else \
+	        lines=$$(grep '^scene:' $(PNR_DIR)/7_eco_timing.log); \
+	    fi; \
+	    worst=$$(echo "$$lines" | $(PNR_WORST)); \
+	    test -n "$$worst" || { echo "pnr: ECO round $$round has no scene timing"; exit 1; }; \
+	    echo "$$round $$worst"; \
+	done > $(PNR_DIR)/7_eco_rounds.txt
+	@choice=$$($(PNR_ECO_PICK) $(PNR_DIR)/7_eco_rounds.txt); \
+	while read round setup hold; do echo "pnr: ECO round $$round setup $$setup ns, hold $$hold ns"; done \
+	    < $(PNR_DIR)/7_eco_rounds.txt; \
+	echo "pnr: ECO round $$choice kept"; \
+	for suffix in odb def log; do cp $(PNR_DIR)/7_eco_$$choice.$$suffix $(PNR_DIR)/7_eco.$$suffix; done
 
 $(PNR_DIR)/8_finish.odb: $(PNR_DIR)/8_finish.key | $(PNR_DIR)/7_eco.odb
 	$(call pnr_stage,8_finish,$(PNR_FINISH_STEPS),$(PNR_DIR)/7_eco.odb,$(PNR_CORNERS))
