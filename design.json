@@ -55,6 +55,7 @@
     "top": "pcmrx_tb",
     "files": [
       "tb/pcmrx_tb_pkg.sv",
+      "tb/macro_probe.sv",
       "tb/ring_host.sv",
       "tb/tdm_highway.sv",
       "tb/pcmrx_tb.sv"
@@ -75,7 +76,8 @@
       "+test=alarms",
       "+test=ring",
       "+test=enable_midframe",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=mbist_fault"
     ]
   },
   "spec": "doc/spec.rst",

@@ -63,6 +63,16 @@ module pcmrx_tb;
         .ring_load (ring_load)
     );
 
+    // Every SRAM macro carries a probe on its pins
+    bind RM_IHPSG13_1P_512x64_c2_bm_bist macro_probe u_probe (
+        .A_CLK      (A_CLK),
+        .A_MEN      (A_MEN),
+        .A_WEN      (A_WEN),
+        .A_ADDR     (A_ADDR),
+        .A_BIST_EN  (A_BIST_EN),
+        .A_BIST_MEN (A_BIST_MEN)
+    );
+
     // ------------------------------------------------------------------------
     // Clocks
     // ------------------------------------------------------------------------
@@ -120,6 +130,29 @@ module pcmrx_tb;
         else if (alarm_quiet && alarm !== 1'b0)
             fail("alarm is high while no cause should be set");
     end
+
+    // ------------------------------------------------------------------------
+    // Macro probes
+    // ------------------------------------------------------------------------
+    int    fault_macro = -1;
+    int    probe_count [MACROS];
+    string probe_path  [MACROS];
+
+    function automatic void register_probe(input int index, input string path);
+        if (index < 0) begin
+            fail({"no macro name in probe path ", path});
+            return;
+        end
+        probe_count[index]++;
+        probe_path[index] = path;
+    endfunction
+
+    // Each macro must carry exactly one probe, or its checks would not run
+    function automatic void check_probes();
+        foreach (probe_count[m])
+            if (probe_count[m] != 1)
+                fail($sformatf("macro %s has %0d probes, expected 1", MACRO_NAMES[m], probe_count[m]));
+    endfunction
 
     task automatic finish();
         int total;
@@ -195,6 +228,7 @@ module pcmrx_tb;
         u_ring.idle(1);
         rst_n = 1'b1;
         u_ring.idle(3);
+        check_probes();
         alarm_known             = 1'b1;
         u_highway.check_unknown = 1'b1;
         u_highway.start(16, 1'b1);
@@ -1215,14 +1249,42 @@ module pcmrx_tb;
     // ------------------------------------------------------------------------
     // MBIST through the ring, then traffic
     // ------------------------------------------------------------------------
-    task automatic run_mbist();
-        bit      ok;
-        int      start;
+    // Poll MBIST_STATUS until a read sees done. The poll that saw done and
+    // the one before it bracket the end.
+    task automatic wait_mbist_done(input int start);
         int      done;
         int      ticket;
         int      polls [$];
         realtime finish_time;
         int      cycles;
+        done = -1;
+        while (done < 0 && polls.size() < 400) begin
+            u_ring.issue(OP_REG_READ, REG_MBIST_STATUS, '0, ST_OK, ticket);
+            polls.push_back(ticket);
+            if (polls.size() > 2 && u_ring.answered[polls[polls.size() - 3]]) begin
+                logic [63:0] response;
+                response = u_ring.received[polls[polls.size() - 3]];
+                if (response[8])
+                    done = polls[polls.size() - 3];
+            end
+        end
+        u_ring.flush();
+
+        if (done < 0) begin
+            fail("MBIST not done after 400 status reads");
+        end else begin
+            finish_time = (u_ring.load_time[done] + u_ring.load_time[done - 1]) / 2.0;
+            cycles      = int'((finish_time - u_ring.load_time[start]) / clk_period);
+            $display("FIGURE mbist_cycles %0d", cycles);
+            if (cycles < 64800 || cycles > 79200)
+                fail($sformatf("MBIST took %0d cycles, expected about 72,000", cycles));
+        end
+    endtask
+
+    task automatic run_mbist();
+        bit      ok;
+        int      start;
+        int      ticket;
         u_highway.load_case("workload", ok);
         if (!ok)
             return;
@@ -1246,29 +1308,7 @@ module pcmrx_tb;
         u_ring.issue(OP_MEM_WRITE, memory_address(SPACE_M1, 9, 2), '0, ST_IN_TEST, ticket);
         u_ring.write_expect(REG_CALL_ENABLE, 32'h1, ST_BAD);
         u_ring.check_read(REG_CALL_ENABLE, '0);
-        done = -1;
-        while (done < 0 && polls.size() < 400) begin
-            u_ring.issue(OP_REG_READ, REG_MBIST_STATUS, '0, ST_OK, ticket);
-            polls.push_back(ticket);
-            if (polls.size() > 2 && u_ring.answered[polls[polls.size() - 3]]) begin
-                logic [63:0] response;
-                response = u_ring.received[polls[polls.size() - 3]];
-                if (response[8])
-                    done = polls[polls.size() - 3];
-            end
-        end
-        u_ring.flush();
-
-        // The poll that saw done and the one before it bracket the end.
-        if (done < 0) begin
-            fail("MBIST not done after 400 status reads");
-        end else begin
-            finish_time = (u_ring.load_time[done] + u_ring.load_time[done - 1]) / 2.0;
-            cycles      = int'((finish_time - u_ring.load_time[start]) / clk_period);
-            $display("FIGURE mbist_cycles %0d", cycles);
-            if (cycles < 64800 || cycles > 79200)
-                fail($sformatf("MBIST took %0d cycles, expected about 72,000", cycles));
-        end
+        wait_mbist_done(start);
         u_ring.check_read(REG_MBIST_STATUS, MBIST_DONE);
         u_ring.check_read(REG_MBIST_FAIL, '0);
         u_ring.check_read_masked(REG_STATUS, '0, STATUS_MBIST | STATUS_CORE_SRST);
@@ -1300,6 +1340,57 @@ module pcmrx_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // MBIST with a fault in one macro's read data
+    // ------------------------------------------------------------------------
+    // The fault must set that macro's fail bit alone, the failed flag and the
+    // MBIST cause. A second run without the fault clears the fail bits.
+    task automatic run_mbist_fault();
+        bit ok;
+        int macro;
+        int start;
+        u_highway.load_case("workload", ok);
+        if (!ok)
+            return;
+        if (!$value$plusargs("fault_macro=%d", macro))
+            macro = FAULT_MACRO;
+        if (macro < 0 || macro >= MACROS) begin
+            fail($sformatf("fault_macro %0d is not a macro index 0 to %0d", macro, MACROS - 1));
+            return;
+        end
+        watchdog_ns = 16 * FRAME_NS;
+        power_on();
+
+        fault_macro = macro;
+        note($sformatf("fault in %s", MACRO_NAMES[macro]));
+        alarm_quiet = 1'b0;
+        u_ring.issue(OP_REG_WRITE, REG_MBIST_CONTROL, 32'h1, ST_OK, start);
+        wait_mbist_done(start);
+        u_ring.check_read(REG_MBIST_STATUS, MBIST_DONE | MBIST_FAILED);
+        u_ring.check_read(REG_MBIST_FAIL, 32'h1 << macro);
+        u_ring.check_read(REG_ALARM_CAUSE, CAUSE_MBIST_FAIL);
+        u_ring.flush();
+        check_level("alarm after the failed MBIST", alarm, 1'b1);
+
+        // The cause clears once written, while the fail bits stay
+        u_ring.write(REG_ALARM_CAUSE, CAUSE_MBIST_FAIL);
+        u_ring.check_read(REG_ALARM_CAUSE, '0);
+        u_ring.check_read(REG_MBIST_FAIL, 32'h1 << macro);
+        u_ring.flush();
+        check_level("alarm after clearing the MBIST cause", alarm, 1'b0);
+
+        // fault removed: the next start clears every fail bit
+        fault_macro = -1;
+        alarm_quiet = 1'b1;
+        u_ring.issue(OP_REG_WRITE, REG_MBIST_CONTROL, 32'h1, ST_OK, start);
+        wait_mbist_done(start);
+        u_ring.check_read(REG_MBIST_STATUS, MBIST_DONE);
+        u_ring.check_read(REG_MBIST_FAIL, '0);
+        u_ring.check_read(REG_ALARM_CAUSE, '0);
+        u_ring.flush();
+        check_level("alarm", alarm, 1'b0);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run selection
     // ------------------------------------------------------------------------
     initial begin
@@ -1326,6 +1417,7 @@ module pcmrx_tb;
             "ring":            run_ring();
             "enable_midframe": run_enable_midframe();
             "mbist":           run_mbist();
+            "mbist_fault":     run_mbist_fault();
             default:           fail({"no run named ", test_name});
         endcase
         finish();

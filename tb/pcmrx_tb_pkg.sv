@@ -135,6 +135,33 @@ package pcmrx_tb_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
+    // Macros
+    // ------------------------------------------------------------------------
+    // Order of the MBIST_FAIL bits, and the wrapper instance of each macro
+    localparam int    MACROS           = 14;
+    localparam string MACRO_NAMES [14] = '{"T0", "T1", "T2", "T3", "H0", "H1", "S0",
+                                           "S1", "S2", "S3", "S4", "S5", "M0", "M1"};
+
+    // Read-data bit that the mbist_fault run holds high, and the default macro
+    localparam int FAULT_BIT   = 37;
+    localparam int FAULT_MACRO = 7;
+
+    // Index of the macro whose wrapper u_mem_NAME appears in an instance path,
+    // or -1. A netlist keeps the name inside one escaped identifier.
+    function automatic int macro_index(input string path);
+        for (int i = 0; i + 8 <= path.len(); i++) begin
+            if (path.substr(i, i + 5) == "u_mem_") begin
+                string name;
+                name = path.substr(i + 6, i + 7).toupper();
+                foreach (MACRO_NAMES[m])
+                    if (MACRO_NAMES[m] == name)
+                        return m;
+            end
+        end
+        return -1;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Highway check modes, one per call
     // ------------------------------------------------------------------------
     typedef enum int {
