@@ -130,7 +130,9 @@ the command taken at the previous ``ring_load`` edge, and reads ``PENDING`` if t
 arrives while the previous one is still pending, the new one is dropped and answered ``BUSY``, the pending one still
 completes, and its own response is lost. Commands that do not use a memory finish within about 10 ``clk`` cycles after the
 request is synchronized. A memory command waits for the host cycle of a running slot (cycle 116), or any cycle while the
-scheduler is idle, and ends with ``TIMEOUT`` after 1,024 cycles without one. A host write and a unit's access never meet
+scheduler is idle, and ends with ``TIMEOUT`` after 1,024 cycles without one. A running slot reaches its host cycle within
+117 cycles and an idle scheduler grants at once, so ``TIMEOUT`` cannot occur while the scheduler works as specified. The
+limit guards the ring against a scheduler fault. A host write and a unit's access never meet
 on one word in one cycle, because the host owns its cycles alone; the order between a host write to a call's
 configuration and that call's next symbol is free, and the symbol sees either the old or the new word.
 

@@ -116,6 +116,15 @@ starts at distance ``2^17 - 1`` and code ``0x00``.
    err'   = sat16(v - lin(dec))
    pw'    = (pw - (pw >> 6) + (min(|err'|, 4095)^2 >> 6)) mod 2^32
 
+The tentative decision lies on the side of ``v`` (``dec`` bit 7 is 1 only for ``v < 0``) with one exception. For
+``v != 0`` and ``i > 0`` the level of index ``i`` on the other side is farther than its mirror by ``2 min(|v|, mag(i))``,
+so it is never the nearest. For ``v = 0`` both levels of every ``i`` are equally far, and the nearest index is the lowest
+permitted one, whose rank is 0, so ``+mag(i)`` in subset 0 wins. Index 0 is the exception: its two levels are both 0,
+and for ``v < 0`` the tie between ``+0`` (subset 0) and ``-0`` (subset 3) goes to ``+0``, code 0x00. The RTL forms a near
+and a far candidate for each magnitude. It follows that the far candidate of an odd index can be the best of its subset,
+and so set ``bm[k]`` and ``code[k]``, but is never the tentative decision, and the error sign that it carries is never
+used.
+
 The BMU writes ``dec`` into ``H1D[q]``, writes ``err'``, ``pw'`` and a copy of ``mu`` and ``adapt`` into word 3 of H1 (the
 estimator takes its step and adapt bit from there, one symbol later), writes the new precoder state ``z1' = z`` and
 ``z2' = z1`` into M1, and passes ``bm[0..3]`` and ``code[0..3]`` to the ACS.
@@ -262,6 +271,10 @@ A clear token uses the same cycles for its zero writes: the estimator writes T0 
 the precoder bytes of M1 in cycle 79 and the packer the packer bytes of M1 in cycle 12. While the scheduler is idle, every
 cycle belongs to the host. The core's request multiplexer asserts that no two units drive one macro in the same cycle.
 
+The traceback reads S0 to S5 only for a symbol. A symbol's survivor word is written into one macro, and the slot after
+that write holds exactly the 24 reads of its traceback, all of that call's words. A clear token and a token that is
+neither valid nor clear cause no survivor read.
+
 4.3 Cycle budgets
 -----------------
 
@@ -329,11 +342,24 @@ first symbol, zero metrics and zero packer state.
 5.3 SRAM wrapper
 ----------------
 
-Each macro stands in a ``sram_512x64`` wrapper that holds the kit cell, the read register, the clock gate
-(``sg13g2_slgcp_1``, SCE on ``test_mode``, enabled only in cycles with an access), the tie of A_DLY to 1, and the MBIST
-data generator and comparator with a sticky fail bit. Because the macro's read access is 6.48 ns at the slow corner (datasheet, Timing Characteristics),
+Each macro stands in a ``sram_512x64`` wrapper that holds the kit cell, the read register, two clock gates
+(``sg13g2_slgcp_1``, SCE on ``test_mode``), the tie of A_DLY to 1, and the MBIST data generator and comparator with a
+sticky fail bit. Because the macro's read access is 6.48 ns at the slow corner (datasheet, Timing Characteristics),
 A_DOUT goes straight into the read register with no logic in between. The wrapper holds A_MEN and A_BIST_MEN low for one
 cycle before and one cycle after every change of A_BIST_EN, as the macro's datasheet requires.
+
+The clock gates follow the rules below, which hold at the macro's pins. In test mode SCE keeps both clocks running.
+
+====================  ====================================================================================
+Clock                 Rises at the end of
+====================  ====================================================================================
+A_CLK, A_BIST_CLK     a cycle with an access (A_MEN or A_BIST_MEN high), and the cycle before and the
+                      cycle after each change of A_BIST_EN, which carry no access
+read register         the cycle after each read (A_MEN and A_REN, or A_BIST_MEN and A_BIST_REN), and no
+                      other cycle, so the register loads once for each read
+====================  ====================================================================================
+
+The comparator checks the read register two cycles after each March read and never after a write.
 
 6 Clocks, resets and crossings
 ==============================
@@ -378,6 +404,10 @@ host can always release a soft reset. The ``ring_clk`` domain is reset only by `
 through its own synchronizer, and neither side moves until both have left reset, so no stale word is replayed and none is
 lost after recovery. A call that was enabled before ``core_srst`` restarts only through a new 0-to-1 write of its enable
 bit, which clears its words.
+
+Memories are not reset. Every memory request and every clock gate enable comes from flip-flops that ``rst_n`` and
+``core_srst`` clear, so a reset asserted during a cycle cancels that cycle's accesses before the edge that would take
+them. A write cut this way leaves its word unchanged, and no word is ever partly written.
 
 6.3 Crossings
 -------------
