@@ -56,6 +56,7 @@
     "files": [
       "tb/pcmrx_tb_pkg.sv",
       "tb/macro_probe.sv",
+      "tb/read_gate_probe.sv",
       "tb/ring_host.sv",
       "tb/tdm_highway.sv",
       "tb/pcmrx_tb.sv"

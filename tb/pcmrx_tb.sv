@@ -63,14 +63,22 @@ module pcmrx_tb;
         .ring_load (ring_load)
     );
 
-    // Every SRAM macro carries a probe on its pins
+    // Every SRAM macro and every clock gate cell carries a probe on its pins
     bind RM_IHPSG13_1P_512x64_c2_bm_bist macro_probe u_probe (
         .A_CLK      (A_CLK),
         .A_MEN      (A_MEN),
         .A_WEN      (A_WEN),
+        .A_REN      (A_REN),
         .A_ADDR     (A_ADDR),
+        .A_DIN      (A_DIN),
         .A_BIST_EN  (A_BIST_EN),
-        .A_BIST_MEN (A_BIST_MEN)
+        .A_BIST_MEN (A_BIST_MEN),
+        .A_BIST_WEN (A_BIST_WEN),
+        .A_BIST_REN (A_BIST_REN)
+    );
+
+    bind sg13g2_slgcp_1 read_gate_probe u_probe (
+        .GATE (GATE)
     );
 
     // ------------------------------------------------------------------------
@@ -134,25 +142,111 @@ module pcmrx_tb;
     // ------------------------------------------------------------------------
     // Macro probes
     // ------------------------------------------------------------------------
-    int    fault_macro = -1;
-    int    probe_count [MACROS];
-    string probe_path  [MACROS];
+    int    fault_macro  = -1;
+    bit    macro_checks = 1'b0;
+    int    probe_count [2][MACROS];
 
-    function automatic void register_probe(input int index, input string path);
+    localparam string PROBE_KINDS [2] = '{"macro", "read clock gate"};
+
+    function automatic void register_probe(input int kind, input int index, input string path);
         if (index < 0) begin
             fail({"no macro name in probe path ", path});
             return;
         end
-        probe_count[index]++;
-        probe_path[index] = path;
+        probe_count[kind][index]++;
     endfunction
 
-    // Each macro must carry exactly one probe, or its checks would not run
+    // Each macro must carry exactly one probe of each kind, or its checks would not run
     function automatic void check_probes();
-        foreach (probe_count[m])
-            if (probe_count[m] != 1)
-                fail($sformatf("macro %s has %0d probes, expected 1", MACRO_NAMES[m], probe_count[m]));
+        foreach (probe_count[k, m])
+            if (probe_count[k][m] != 1)
+                fail($sformatf("macro %s has %0d %s probes, expected 1", MACRO_NAMES[m], probe_count[k][m],
+                               PROBE_KINDS[k]));
     endfunction
+
+    // Accesses of the current cycle, reported in its middle by the probes
+    bit          functional_write [MACROS];
+    bit          functional_read  [MACROS];
+    logic [6:0]  access_call      [MACROS];
+    logic        any_read         [MACROS];
+    logic        read_gate        [MACROS];
+    logic        read_before      [MACROS];
+    bit          read_known       [MACROS];
+    int          survivor_reads   [CALLS];
+
+    // H1 write that a run waits for, and the data it carried
+    int          watch_h1_address = -1;
+    bit          watch_seen;
+    logic [63:0] watch_data;
+
+    function automatic void macro_cycle(input int index, input logic functional, input logic write_enable,
+                                        input logic read_enable, input logic [8:0] address, input logic [63:0] data,
+                                        input logic read);
+        functional_write[index] = (functional && write_enable) === 1'b1;
+        functional_read[index]  = (functional && read_enable && !write_enable) === 1'b1;
+        access_call[index]      = address[8:2];
+        any_read[index]         = read;
+        if (index == MACRO_H1 && functional_write[index] && int'(address) == watch_h1_address) begin
+            watch_data = data;
+            watch_seen = 1'b1;
+        end
+    endfunction
+
+    function automatic void read_gate_cycle(input int index, input logic gate);
+        read_gate[index] = gate;
+    endfunction
+
+    // The read register's clock gate opens in the cycle after a read and
+    // only then. A reset may cut a read, so the check starts afresh.
+    always @(negedge rst_n)
+        foreach (read_known[m])
+            read_known[m] = 1'b0;
+
+    // The traceback reads the survivor macros only in the slot after the ACS
+    // wrote a symbol's survivor word (one macro), 24 times. A clear writes
+    // all six macros at once and is never traced.
+    always @(posedge clk) begin
+        if (macro_checks) begin
+            int writes;
+            int written_call;
+            foreach (read_gate[m]) begin
+                if (read_known[m] && read_gate[m] !== read_before[m])
+                    fail($sformatf("%s read register clock enable is %b, expected %b after %s",
+                                   MACRO_NAMES[m], read_gate[m], read_before[m],
+                                   read_before[m] ? "a read" : "a cycle without a read"));
+                read_before[m] = any_read[m];
+                read_known[m]  = !$isunknown(any_read[m]);
+            end
+
+            writes = 0;
+            for (int m = MACRO_S0; m <= MACRO_S5; m++) begin
+                if (functional_write[m]) begin
+                    writes++;
+                    written_call = int'(access_call[m]);
+                end
+            end
+            if (writes == 1)
+                survivor_reads[written_call] = TRACEBACK_READS;
+            else if (writes == MACRO_S5 - MACRO_S0 + 1)
+                survivor_reads[written_call] = 0;
+            else if (writes != 0)
+                fail($sformatf("survivor words written on %0d macros in one cycle", writes));
+
+            for (int m = MACRO_S0; m <= MACRO_S5; m++) begin
+                if (functional_read[m]) begin
+                    if (survivor_reads[access_call[m]] == 0)
+                        fail($sformatf("%s read for call %0d without a symbol to trace", MACRO_NAMES[m],
+                                       access_call[m]));
+                    else
+                        survivor_reads[access_call[m]]--;
+                end
+            end
+        end
+        foreach (functional_write[m]) begin
+            functional_write[m] = 1'b0;
+            functional_read[m]  = 1'b0;
+        end
+    end
 
     task automatic finish();
         int total;
@@ -229,6 +323,7 @@ module pcmrx_tb;
         rst_n = 1'b1;
         u_ring.idle(3);
         check_probes();
+        macro_checks            = 1'b1;
         alarm_known             = 1'b1;
         u_highway.check_unknown = 1'b1;
         u_highway.start(16, 1'b1);
@@ -613,20 +708,35 @@ module pcmrx_tb;
     // ------------------------------------------------------------------------
     // rst_n in traffic, ring commands from the first and the third edge
     // ------------------------------------------------------------------------
+    // Call whose H1 status write the first reset cuts
+    localparam int WATCH_CALL = 49;
+
     task automatic run_rst_n();
         int          frames;
         bit          ok;
         int          ticket;
         logic [63:0] word;
+        logic [63:0] status_before;
         start_case("workload", 1'b0, frames, ok);
         if (!ok)
             return;
 
-        // reset in timeslot 13, then a command shifted from the first edge
-        u_highway.wait_bit(RESET_FRAME * FRAME_BITS + 13 * 8 + 4);
-        #(123.0);
-        rst_n = 1'b0;
-        note("rst_n asserted");
+        // H1 word 3 of the watched call before its status write in this frame
+        load_at(RESET_FRAME, 2 * 8);
+        u_ring.memory_read(SPACE_H1, WATCH_CALL, 3, status_before);
+        u_ring.flush();
+
+        // Reset in the middle of the cycle that carries that write, which must
+        // then not take place. A command is shifted from the first edge.
+        watch_seen       = 1'b0;
+        watch_h1_address = 4 * WATCH_CALL + 3;
+        wait (watch_seen);
+        rst_n            = 1'b0;
+        watch_h1_address = -1;
+        note("rst_n asserted at an H1 status write");
+        if (watch_data === status_before)
+            fail($sformatf("the status write of call %0d repeats the word %h, so its loss cannot show",
+                           WATCH_CALL, status_before));
         u_ring.forget();
         u_highway.set_modes(0, 31, EXPECT_NONE);
         #(20.0);
@@ -643,6 +753,7 @@ module pcmrx_tb;
         u_ring.transfer(word, ST_REFUSED, 1'b0, '0, '0, 1'b0, ticket);
         u_ring.check_read(REG_ALARM_MASK, '0);
         u_ring.check_read(REG_ID, CHIP_ID);
+        u_ring.check_memory(SPACE_H1, WATCH_CALL, 3, status_before, '1);
         u_ring.flush();
 
         u_highway.wait_frame(RESET_FRAME + 1);
@@ -800,10 +911,11 @@ module pcmrx_tb;
         u_ring.check_read(REG_ALARM_CAUSE, '0);
         u_ring.flush();
 
-        // release in timeslot 9 two frames later, with register reads right behind it
+        // release in timeslot 9 two frames later, with a memory read and register reads right behind it
         load_at(RESET_FRAME + 2, 9 * 8 + 3);
         u_ring.write(REG_CONTROL, '0);
         note("core_srst released");
+        u_ring.check_memory(SPACE_M1, 3, 2, u_highway.config_word(2), '1);
         u_ring.check_read_masked(REG_STATUS, '0, ~STATUS_SCHEDULER);
         check_enable('0);
         u_ring.check_read(REG_CONTROL, '0);
@@ -872,10 +984,11 @@ module pcmrx_tb;
         u_ring.check_read(REG_ALARM_CAUSE, '0);
         u_ring.flush();
 
-        // release in timeslot 20 of the frame before recovery, with a register read right behind it
+        // release in timeslot 20 of the frame before recovery, with memory and register reads right behind it
         load_at(RECOVERY - 1, 20 * 8 + 3);
         u_ring.write(REG_CONTROL, '0);
         note("tdm_srst released");
+        u_ring.check_memory(SPACE_M1, 99, 0, setting, '1);
         u_ring.check_read(REG_CONTROL, '0);
         u_ring.flush();
         u_highway.wait_frame(RECOVERY + 2);

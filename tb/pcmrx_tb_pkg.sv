@@ -142,6 +142,17 @@ package pcmrx_tb_pkg;
     localparam string MACRO_NAMES [14] = '{"T0", "T1", "T2", "T3", "H0", "H1", "S0",
                                            "S1", "S2", "S3", "S4", "S5", "M0", "M1"};
 
+    localparam int MACRO_H1 = 5;
+    localparam int MACRO_S0 = 6;
+    localparam int MACRO_S5 = 11;
+
+    // Probe kinds: macro pins, read register clock gate
+    localparam int PROBE_MACRO     = 0;
+    localparam int PROBE_READ_GATE = 1;
+
+    // Survivor reads of one symbol's traceback
+    localparam int TRACEBACK_READS = 24;
+
     // Read-data bit that the mbist_fault run holds high, and the default macro
     localparam int FAULT_BIT   = 37;
     localparam int FAULT_MACRO = 7;
