@@ -13,7 +13,7 @@ BENCH_JOBS   ?= 4
 BENCH_PERIOD ?= 8.333
 BENCH_STATES ?= 4
 BENCH_RUNS   ?= workload limits bits6 rst_n rst_core rst_tdm host_idle alarms ring enable_midframe mbist mbist_fault
-BENCH_FILES  := tb/pcmrx_tb_pkg.sv tb/macro_probe.sv tb/ring_host.sv tb/tdm_highway.sv tb/pcmrx_tb.sv
+BENCH_FILES  := tb/pcmrx_tb_pkg.sv tb/macro_probe.sv tb/read_gate_probe.sv tb/ring_host.sv tb/tdm_highway.sv tb/pcmrx_tb.sv
 
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(BENCH_RTL)),)
