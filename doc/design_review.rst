@@ -110,3 +110,23 @@ D2    The first layout overflowed its global route at the        Gaps of 60 um, 
       channel E and band M turn along the macro pin edges;       grows by 60 um in width, and global-route slack went from
       global-route slack was -4.2 ns (TNS -56 ns)                -4.2 to -0.39 ns
 ====  =========================================================  ==========================================================  ==================================
+
+4 Findings of verification
+==========================
+
+The mutant check of sign-off left two changes of the RTL that no input can make visible. Both are minor, and neither was
+changed, because the RTL is frozen and the logic does no harm.
+
+====  =========================================================  ==========================================================  ==================================
+No.   Failing case                                               Reason for no fix                                           Covered by
+====  =========================================================  ==========================================================  ==================================
+V1    The far candidate of an odd index in the BMU never         The flag is one flip-flop and its gates. The error of       model test
+      becomes the tentative decision (specification, section     every tentative decision is checked, also for the far       ``test_decision_on_the_other_side_of_v``,
+      3.2), so its error sign flag never reaches ``err'``; a     candidate of index 0, which wins for ``v < 0``              ``test=limits``
+      fault in that flag cannot be seen at any port
+V2    A host memory command always gets a memory cycle within    The limit stays as a guard of the ring against a fault of   none: no input reaches it
+      117 cycles, so the ``TIMEOUT`` of R2 can never be          the scheduler
+      reached and its compare is unused (interface
+      description, section 3.3)
+====  =========================================================  ==========================================================  ==================================
+

@@ -5,6 +5,7 @@
 
 import filecmp
 import os
+import random
 import sys
 import tempfile
 import unittest
@@ -236,6 +237,32 @@ class BranchMetricTests(unittest.TestCase):
         self.assertEqual(record["power"], 6400 - 100 + (4095 ** 2 >> 6))
         self.assertEqual(model.field(memory.h1[3], 0, 16), 5000)
         self.assertEqual(memory.h1_code(0), 0x7F)
+
+    # A decision on the other side of v is possible only for index 0, whose
+    # two levels are both 0: with v < 0, +0 (subset 0) beats -0 (subset 3).
+    def test_decision_on_the_other_side_of_v(self):
+        rng = random.Random(3021)
+        for trial in range(120):
+            mask = rng.getrandbits(128) & rng.getrandbits(128) & rng.getrandbits(128)
+            if trial % 3 == 0:
+                mask |= 1
+            mask |= 1 << rng.randrange(128)
+            magnitudes = [model.MAGNITUDE[i] for i in range(128) if (mask >> i) & 1]
+            values = {0, 1, -1, 32767, -32768}
+            for magnitude in magnitudes[:12]:
+                values.update((magnitude, -magnitude, magnitude + 1, -magnitude - 1, magnitude - 1, 1 - magnitude))
+            values.update(rng.randint(-32768, 32767) for _ in range(40))
+            for v in values:
+                decision = self.run_bmu(call_memory(mask), v)["tentative"]
+                if (decision >> 7) != (1 if v < 0 else 0):
+                    self.assertEqual((decision, v < 0, mask & 1), (0x00, True, 1), (hex(mask), v))
+
+    def test_index_zero_decides_for_negative_v(self):
+        record = self.run_bmu(call_memory(1 | (1 << 16)), -5)
+        self.assertEqual(record["codes"][0], 0x00)
+        self.assertEqual(record["codes"][3], 0x80)
+        self.assertEqual(record["tentative"], 0x00)
+        self.assertEqual(record["error"], -5)
 
 
 class PackerTests(unittest.TestCase):
