@@ -271,6 +271,11 @@ A clear token uses the same cycles for its zero writes: the estimator writes T0 
 the precoder bytes of M1 in cycle 79 and the packer the packer bytes of M1 in cycle 12. While the scheduler is idle, every
 cycle belongs to the host. The core's request multiplexer asserts that no two units drive one macro in the same cycle.
 
+A unit's request is all zero in every cycle in which it makes no access, and each macro takes the OR of its users'
+requests. A macro's A_WEN, A_ADDR, A_DIN and A_BM are therefore 0 in every cycle without an access, except during MBIST
+and in the cycle before and the cycle after it, when the wrapper holds A_MEN low while the units' requests still reach
+these pins.
+
 The traceback reads S0 to S5 only for a symbol. A symbol's survivor word is written into one macro, and the slot after
 that write holds exactly the 24 reads of its traceback, all of that call's words. A clear token and a token that is
 neither valid nor clear cause no survivor read.

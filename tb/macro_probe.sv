@@ -17,6 +17,7 @@ module macro_probe
     input wire        A_REN,
     input wire [8:0]  A_ADDR,
     input wire [63:0] A_DIN,
+    input wire [63:0] A_BM,
     input wire        A_BIST_EN,
     input wire        A_BIST_MEN,
     input wire        A_BIST_WEN,
@@ -56,6 +57,15 @@ module macro_probe
                                  A_WEN, A_REN, A_ADDR, A_DIN, (A_MEN && A_REN) || (A_BIST_MEN && A_BIST_REN));
     end
 
+    // Pins just after the edge that starts a cycle, for a run that cuts that
+    // cycle with a reset
+    always @(posedge pcmrx_tb.clk) begin
+        if (index == MACRO_H1 && pcmrx_tb.watch_h1_call >= 0) begin
+            #(0.5);
+            pcmrx_tb.h1_cycle_start(A_MEN, A_WEN, A_ADDR, A_DIN);
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Read-path fault
     // ------------------------------------------------------------------------
@@ -75,18 +85,20 @@ module macro_probe
     end
 
     // ------------------------------------------------------------------------
-    // Clock edges
+    // Clock edges and idle pins
     // ------------------------------------------------------------------------
-    // The edge that ends cycle n is judged at the next sample, once
-    // A_BIST_EN of cycle n + 1 is known. A clock edge needs an access or an
-    // A_BIST_EN change next to its cycle, and each change needs an edge
-    // without an access on either side.
-    int   edges;
-    logic access_before;
-    logic mode_before;
-    logic mode_earlier;
-    bit   sampled;
-    bit   mode_next_to_change;
+    // Cycle n is judged at the next sample, once A_BIST_EN of cycle n + 1 is
+    // known. A clock edge needs an access or an A_BIST_EN change next to its
+    // cycle, and each change needs an edge without an access on either side.
+    // In functional mode away from a change, a cycle without an access has
+    // A_WEN, A_ADDR, A_DIN and A_BM at 0.
+    int           edges;
+    logic         access_before;
+    logic         mode_before;
+    logic         mode_earlier;
+    logic [137:0] request_before;
+    bit           sampled;
+    bit           mode_next_to_change;
 
     initial begin
         edges   = 0;
@@ -110,8 +122,13 @@ module macro_probe
                 else if (mode_next_to_change && (edges != 1 || access_before !== 1'b0))
                     pcmrx_tb.fail($sformatf("%s next to an A_BIST_EN change: %0d clock edges, access %b",
                                             MACRO_NAMES[index], edges, access_before));
+                if (!mode_next_to_change && mode_before === 1'b0 && access_before === 1'b0 && request_before !== '0)
+                    pcmrx_tb.fail($sformatf("%s pins without an access: A_WEN %b, A_ADDR %h, A_DIN %h, A_BM %h",
+                                            MACRO_NAMES[index], request_before[137], request_before[136:128],
+                                            request_before[127:64], request_before[63:0]));
             end
-            access_before = A_MEN || A_BIST_MEN;
+            access_before  = A_MEN || A_BIST_MEN;
+            request_before = {A_WEN, A_ADDR, A_DIN, A_BM};
             mode_earlier  = sampled ? mode_before : A_BIST_EN;
             mode_before   = A_BIST_EN;
             sampled       = 1'b1;

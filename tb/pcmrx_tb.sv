@@ -71,6 +71,7 @@ module pcmrx_tb;
         .A_REN      (A_REN),
         .A_ADDR     (A_ADDR),
         .A_DIN      (A_DIN),
+        .A_BM       (A_BM),
         .A_BIST_EN  (A_BIST_EN),
         .A_BIST_MEN (A_BIST_MEN),
         .A_BIST_WEN (A_BIST_WEN),
@@ -174,9 +175,11 @@ module pcmrx_tb;
     bit          read_known       [MACROS];
     int          survivor_reads   [CALLS];
 
-    // H1 write that a run waits for, and the data it carried
-    int          watch_h1_address = -1;
-    bit          watch_seen;
+    // H1 writes of one call that a run waits for: a decision write seen in
+    // the middle of a cycle, and a status write seen at the start of one
+    int          watch_h1_call = -1;
+    bit          watch_decision;
+    bit          watch_status;
     logic [63:0] watch_data;
 
     function automatic void macro_cycle(input int index, input logic functional, input logic write_enable,
@@ -186,10 +189,16 @@ module pcmrx_tb;
         functional_read[index]  = (functional && read_enable && !write_enable) === 1'b1;
         access_call[index]      = address[8:2];
         any_read[index]         = read;
-        if (index == MACRO_H1 && functional_write[index] && int'(address) == watch_h1_address) begin
-            watch_data = data;
-            watch_seen = 1'b1;
-        end
+        if (index == MACRO_H1 && functional_write[index] && int'(address[8:2]) == watch_h1_call
+            && address[1:0] != 2'd3)
+            watch_decision = 1'b1;
+    endfunction
+
+    function automatic void h1_cycle_start(input logic enable, input logic write_enable, input logic [8:0] address,
+                                           input logic [63:0] data);
+        watch_status = (enable && write_enable) === 1'b1 && int'(address[8:2]) == watch_h1_call
+                    && address[1:0] == 2'd3;
+        watch_data   = data;
     endfunction
 
     function automatic void read_gate_cycle(input int index, input logic gate);
@@ -726,15 +735,20 @@ module pcmrx_tb;
         u_ring.memory_read(SPACE_H1, WATCH_CALL, 3, status_before);
         u_ring.flush();
 
-        // Reset in the middle of the cycle that carries that write, which must
-        // then not take place. A command is shifted from the first edge.
-        watch_seen       = 1'b0;
-        watch_h1_address = 4 * WATCH_CALL + 3;
-        wait (watch_seen);
-        rst_n            = 1'b0;
-        watch_h1_address = -1;
-        note("rst_n asserted at an H1 status write");
-        if (watch_data === status_before)
+        // The status write follows the decision write in the next cycle. The
+        // reset is asserted 1 ns into that cycle, and the write must then not
+        // take place. A command is shifted from the first edge.
+        watch_decision = 1'b0;
+        watch_h1_call  = WATCH_CALL;
+        wait (watch_decision);
+        @(posedge clk);
+        #(1.0);
+        rst_n          = 1'b0;
+        watch_h1_call  = -1;
+        note("rst_n asserted in the cycle of an H1 status write");
+        if (!watch_status)
+            fail($sformatf("the cycle after call %0d's decision write carries no status write", WATCH_CALL));
+        else if (watch_data === status_before)
             fail($sformatf("the status write of call %0d repeats the word %h, so its loss cannot show",
                            WATCH_CALL, status_before));
         u_ring.forget();
