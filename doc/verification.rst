@@ -13,7 +13,8 @@ PCMRX Verification
 
 The top-level testbench ``pcmrx_tb`` holds the chip as ``dut``, pad ring included, together with a highway driver and
 checker (``tdm_highway``), a register ring host (``ring_host``) and the clock generators. It is written from the
-specification and the interface description, drives only the chip's ports and judges only its outputs. ``test_mode``,
+specification and the interface description, drives the chip's ports and judges its outputs. Beyond the ports it sees
+only the pins of the kit's SRAM and clock gate cells, through the probes of section 1.7. ``test_mode``,
 ``scan_en`` and ``scan_in`` stay at 0 throughout. The plusarg ``+test=NAME`` selects a run and ``+period_ns`` sets the
 core clock period.
 
@@ -161,6 +162,36 @@ After MBIST the last write element has left the checkerboard's 0 background, bit
 ``(k + a) mod 2``. The ``mbist`` run reads words 0, 1, 258, 301, 510 and 511, of M1 and H1 in turn, before it
 configures the calls.
 
+1.7 Checks at the macro pins
+----------------------------
+
+Two probe modules are bound into kit cells, ``macro_probe`` into every RM_IHPSG13_1P_512x64_c2_bm_bist and
+``read_gate_probe`` into every ``sg13g2_slgcp_1``. They see only the pins of these cells, so they work alike on the RTL,
+on the netlist that the mutant check builds, and on the synthesized and final netlists, which keep the names of the
+macro and clock gate instances. Each probe takes its macro from the wrapper name ``u_mem_NAME`` in its instance path, and
+every run fails unless each of the fourteen macros carries exactly one probe of each kind. Pins are sampled in the middle
+of each ``clk`` cycle, from the release of ``rst_n`` in the start sequence on, and each cycle is judged at the next
+sample. The checks below hold the RTL to sections 4.2 and 5.3 of the specification.
+
+===================  ===============================================================================================
+Check                Rule
+===================  ===============================================================================================
+macro clock          A_CLK rises only at the end of a cycle with an access or in the cycle before or after a change
+                     of A_BIST_EN, at most once a cycle; each change has one edge without an access on either side;
+                     not checked in test mode
+read register        the enable of each ``u_read_clock_gate`` is high in the cycle after a read of its macro and in no
+                     other cycle; the check starts afresh after each ``rst_n``
+survivor reads       a functional read of S0 to S5 for call ``c`` needs a survivor write of ``c`` into one macro before
+                     it, and at most 24 reads follow each such write; a write into all six macros (a clear) allows none
+idle pins            A_WEN, A_ADDR, A_DIN and A_BM are 0 in every cycle without an access while A_BIST_EN is 0, except
+                     in the cycle before and after a change of A_BIST_EN
+===================  ===============================================================================================
+
+The same probe plants the fault of the ``mbist_fault`` run. After every read from the array of the chosen macro (A_MEN
+or A_BIST_MEN with A_REN or A_BIST_REN, without a write) bit 37 of its A_DOUT is held high until a write-through access
+replaces the output. Data written through to A_DOUT is not affected, so a March that compared written-through data would
+not see the fault. ``+fault_macro=N`` chooses the macro by its ``MBIST_FAIL`` bit (default 7, S1).
+
 2 Runs
 ======
 
@@ -184,27 +215,29 @@ Run                  Stimulus                                    Checks         
 ``bits6``            case ``bits6`` (6 bits a symbol) as above;  every byte, so the fill pattern; bit      m2, S4
                      M1 word 3 of calls 0, 37 and 62 read in     count, byte flag, start count and
                      traffic                                     pending byte against the packer's rule
-``rst_n``            ``rst_n`` asserted in timeslot 13 and       ``tdm_tx`` high in reset and until the    R4, R5, m4,
-                     released, a command shifted from the first  next frame pulse; first command           reset rule
-                     edge; again in timeslot 20 with a command   ``REFUSED`` and without effect, second
-                     from the third edge; calls enabled again    executed; register reset values; M1
-                     in traffic; then test mode with ``rst_n``   words kept; no underrun; clean restart;
-                     pulsed, ``IDLE_BYTE`` 0x5A, a frame pulse   in test mode ``tdm_tx`` high for one
-                     on the lines and both soft resets written   timeslot, then ``IDLE_BYTE``, changed on
-                                                                 the rising edge of ``clk``, through the
-                                                                 soft resets
+``rst_n``            ``rst_n`` asserted in timeslot 13, 1 ns     ``tdm_tx`` high in reset and until the    R4, R5, m4,
+                     into the cycle of call 49's H1 status       next frame pulse; H1 word 3 of call 49    reset rule
+                     write, and released, a command shifted      keeps the value read before the reset;
+                     from the first edge; again in timeslot 20   first command ``REFUSED`` and without
+                     with a command from the third edge; calls   effect, second executed; register reset
+                     enabled again in traffic; then test mode    values; M1 words kept; no underrun;
+                     with ``rst_n`` pulsed, ``IDLE_BYTE`` 0x5A,  clean restart; in test mode ``tdm_tx``
+                     a frame pulse on the lines and both soft    high for one timeslot, then
+                     resets written                              ``IDLE_BYTE``, changed on the rising
+                                                                 edge of ``clk``, through the soft resets
 ``rst_core``         ``core_srst`` set in timeslot 13 through    enables refused and ``CALL_ENABLE`` 0;    R1, R3, S1,
                      the ring, released in timeslot 9 two        datapath registers 0; memory commands     m4, reset
-                     frames later with register reads right      and MBIST start ``IN_RESET``; register    rule
-                     behind; calls ran with another idle byte    bank kept; ``IDLE_BYTE`` on every
-                     before and are enabled again in traffic     timeslot; no underrun; restart to vector
-                     after                                       frame 27
+                     frames later with a memory read and         and MBIST start ``IN_RESET``; register    rule
+                     register reads right behind; calls ran      bank kept; the first memory read after
+                     with another idle byte before and are       the release ``OK``; ``IDLE_BYTE`` on
+                     enabled again in traffic after              every timeslot; no underrun; restart to
+                                                                 vector frame 27
 ``rst_tdm``          ``tdm_srst`` set in timeslot 13, released   ``tdm_tx`` high up to the end of          R2, R3, m3,
-                     in timeslot 20 of a later frame; per-call   timeslot 0 after the first frame pulse;   m4, reset
-                     configuration written and read back and     each call goes on with the first vector   rule
-                     ``IDLE_BYTE`` changed while it is set       frame it has not used, so no word is
-                                                                 lost, repeated or taken before the
-                                                                 pulse; no underrun
+                     in timeslot 20 of a later frame with a      timeslot 0 after the first frame pulse;   m4, reset
+                     memory read and a register read right       each call goes on with the first vector   rule
+                     behind; per-call configuration written and  frame it has not used, so no word is
+                     read back and ``IDLE_BYTE`` changed while   lost, repeated or taken before the
+                     it is set                                   pulse; no underrun
 ``host_idle``        M1 broadcast and single-word writes with    memory commands ``OK`` and read back,     R2
                      the bit clock stopped, then with            with no slot running and in traffic
                      ``tdm_srst`` set, then in traffic
@@ -230,6 +263,13 @@ Run                  Stimulus                                    Checks         
                      it runs; traffic afterwards                 March background in M1 and H1;
                                                                  ``IDLE_BYTE`` while disabled, then
                                                                  decoded bytes to vector frame 27
+``mbist_fault``      the read-path fault of section 1.7 in one   done with the failed flag;                R8, alarm
+                     macro, MBIST started with the highways      ``MBIST_FAIL`` holds that macro's bit     rule
+                     stopped; the cause cleared; MBIST started   alone; MBIST cause and ``alarm`` set,
+                     again without the fault                     the cause cleared by a write while the
+                                                                 fail bits stay; the second run clears
+                                                                 every fail bit; ``mbist_cycles`` as for
+                                                                 ``mbist``
 ===================  ==========================================  ========================================  =============
 
 3 Limits
@@ -237,28 +277,32 @@ Run                  Stimulus                                    Checks         
 
 The bench covers the following only in part or not at all.
 
-- ``TIMEOUT`` is not provoked. A memory command gets cycle 116 of every running slot and any cycle while the scheduler
-  is idle, so no stimulus within the specification keeps it waiting for 1,024 cycles.
-- The slot-overrun and MBIST-fail causes are not provoked, because no fault can be put into the core from the ports.
-  For these two bits the ``alarms`` run checks only that writing 1 while they are clear changes nothing. For the same
-  reason the MBIST comparators are only seen to pass, and a controller that compared at the wrong cycles would pass
-  as well.
+- ``TIMEOUT`` is not provoked and cannot be. A memory command gets cycle 116 of every running slot and any cycle while
+  the scheduler is idle, so it never waits for more than 117 cycles (interface description, section 3.3, and design
+  review V2).
+- The slot-overrun cause is not provoked, because no unit can be made to overrun its slot from the ports, and the
+  ``alarms`` run checks only that writing 1 to it while it is clear changes nothing. The MBIST-fail cause, the fail bits
+  and the comparators' fail branch are reached only through the fault that ``mbist_fault`` plants in the bench.
 - Ingress overflow is provoked only by running the core clock below its specified rate.
 - A cause set again in the cycle of its clearing write is not aimed at.
 - The earliest ring command after ``rst_n`` is loaded 67 ring edges after the release, so the first ``clk`` cycles
-  after a release see no access.
+  after a release see no access from the ring. After ``core_srst`` and ``tdm_srst`` the first command is a memory read.
+- Only the first ``rst_n`` of the ``rst_n`` run is placed on a chosen cycle (an H1 write). ``core_srst`` and
+  ``tdm_srst`` reach the core through the ring handshake, so their cycle within the slot is not chosen.
 - Unknown values show only in the four-state simulator, which checks ``tdm_tx``, ``alarm`` and every ring response
   for them.
 - To keep all runs within their time, the reset runs and ``mbist`` check restarted calls up to vector frame 27,
   ``rst_n`` up to frame 5 and ``bits6`` up to frame 33. ``workload`` and ``limits`` check their cases to the end.
 - Scan shift is not part of this bench. Test mode is run with ``scan_en`` at 0 and ``clk`` at the ring clock's rate.
-- No input reaches the time-out branch of the host memory engine, the fail branch of the MBIST comparator, the default
-  state of the MBIST controller or the zero arm of the lane's history select, whose index is at most 56. These are
-  excluded from coverage with these reasons.
-- Some changes of the logic cannot show at the ports, and their mutants survive: a macro clock that also runs in idle
-  cycles of the test, a read register that also loads when no read was made, extra survivor reads in slots without a
-  symbol, the error sign of a far level (which never wins the search), a lost reset on the H1 write stage and MBIST
-  compares at the wrong cycles.
+- No input reaches the time-out branch of the host memory engine, the default state of the MBIST controller or the
+  zero arm of the lane's history select, whose index is at most 56. These lines stay uncovered, and sign-off's coverage
+  check passes without an exclusion (99.6% of lines and 99.4% of branches in run M2 of ``runs/mutants_tests.rst``).
+- Two mutants of the sign-off draw survive in run M2 (29 of 30 caught over all modules, 19 of 20 in control logic), and
+  no test can catch them. The error sign of the BMU's far candidate of an odd index never reaches the error, because
+  that candidate never becomes the tentative decision (specification, section 3.2). The ``TIMEOUT`` compare of the
+  host memory engine is never reached (first item above). Both are listed in the design review as V1 and V2.
+- The pin checks of section 1.7 were run on the synthesized netlist (``mbist_fault`` and ``rst_n``) and on the placed
+  netlist with scan (``mbist_fault``) in the four-state simulator, and passed. They were not run on the final netlist.
 
 4 Running
 =========
