@@ -1,6 +1,6 @@
 // ============================================================================
 // macro_probe.sv
-// SRAM and read clock gate pin probes
+// SRAM pin probe and read-data fault
 // ============================================================================
 
 `timescale 1ns/1ps
