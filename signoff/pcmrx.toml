@@ -64,6 +64,19 @@ stage  = "layout"
 reason = "the layout swaps the flip-flops for scan flip-flops and stitches seven chains"
 
 # ----------------------------------------------------------------------------
+# Testbench with the SRAM pin probes
+# ----------------------------------------------------------------------------
+# The same bench with probes bound into the kit's SRAM and clock gate cells,
+# which the main bench may not have because they look past the chip's ports.
+# mbist_fault plants its fault through them, and rst_n cuts the cycle of an
+# H1 write that they report.
+[[extra_bench]]
+top      = "pcmrx_tb"
+files    = ["tb/pcmrx_tb_pkg.sv", "tb/macro_probe.sv", "tb/read_gate_probe.sv", "tb/ring_host.sv",
+            "tb/tdm_highway.sv", "tb/pcmrx_tb.sv", "tb/probe_binds.sv"]
+plusargs = ["+test=mbist_fault +probes", "+test=rst_n +probes"]
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 [power]

@@ -63,25 +63,6 @@ module pcmrx_tb;
         .ring_load (ring_load)
     );
 
-    // Every SRAM macro and every clock gate cell carries a probe on its pins
-    bind RM_IHPSG13_1P_512x64_c2_bm_bist macro_probe u_probe (
-        .A_CLK      (A_CLK),
-        .A_MEN      (A_MEN),
-        .A_WEN      (A_WEN),
-        .A_REN      (A_REN),
-        .A_ADDR     (A_ADDR),
-        .A_DIN      (A_DIN),
-        .A_BM       (A_BM),
-        .A_BIST_EN  (A_BIST_EN),
-        .A_BIST_MEN (A_BIST_MEN),
-        .A_BIST_WEN (A_BIST_WEN),
-        .A_BIST_REN (A_BIST_REN)
-    );
-
-    bind sg13g2_slgcp_1 read_gate_probe u_probe (
-        .GATE (GATE)
-    );
-
     // ------------------------------------------------------------------------
     // Clocks
     // ------------------------------------------------------------------------
@@ -143,8 +124,11 @@ module pcmrx_tb;
     // ------------------------------------------------------------------------
     // Macro probes
     // ------------------------------------------------------------------------
+    // The probes are bound by tb/probe_binds.sv, which only the runs with
+    // +probes compile in, because they look past the chip's ports.
     int    fault_macro  = -1;
     bit    macro_checks = 1'b0;
+    bit    probes_on    = 1'b0;
     int    probe_count [2][MACROS];
 
     localparam string PROBE_KINDS [2] = '{"macro", "read clock gate"};
@@ -331,8 +315,10 @@ module pcmrx_tb;
         u_ring.idle(1);
         rst_n = 1'b1;
         u_ring.idle(3);
-        check_probes();
-        macro_checks            = 1'b1;
+        if (probes_on) begin
+            check_probes();
+            macro_checks = 1'b1;
+        end
         alarm_known             = 1'b1;
         u_highway.check_unknown = 1'b1;
         u_highway.start(16, 1'b1);
@@ -735,22 +721,30 @@ module pcmrx_tb;
         u_ring.memory_read(SPACE_H1, WATCH_CALL, 3, status_before);
         u_ring.flush();
 
-        // The status write follows the decision write in the next cycle. The
-        // reset is asserted 1 ns into that cycle, and the write must then not
-        // take place. A command is shifted from the first edge.
-        watch_decision = 1'b0;
-        watch_h1_call  = WATCH_CALL;
-        wait (watch_decision);
-        @(posedge clk);
-        #(1.0);
-        rst_n          = 1'b0;
-        watch_h1_call  = -1;
-        note("rst_n asserted in the cycle of an H1 status write");
-        if (!watch_status)
-            fail($sformatf("the cycle after call %0d's decision write carries no status write", WATCH_CALL));
-        else if (watch_data === status_before)
-            fail($sformatf("the status write of call %0d repeats the word %h, so its loss cannot show",
-                           WATCH_CALL, status_before));
+        // With the probes the reset is asserted 1 ns into the cycle of that
+        // status write, which follows the decision write, and the write must
+        // then not take place. Without them it lands at a fixed time in the
+        // same timeslot. A command is shifted from the first edge.
+        if (probes_on) begin
+            watch_decision = 1'b0;
+            watch_h1_call  = WATCH_CALL;
+            wait (watch_decision);
+            @(posedge clk);
+            #(1.0);
+            rst_n          = 1'b0;
+            watch_h1_call  = -1;
+            note("rst_n asserted in the cycle of an H1 status write");
+            if (!watch_status)
+                fail($sformatf("the cycle after call %0d's decision write carries no status write", WATCH_CALL));
+            else if (watch_data === status_before)
+                fail($sformatf("the status write of call %0d repeats the word %h, so its loss cannot show",
+                               WATCH_CALL, status_before));
+        end else begin
+            u_highway.wait_bit(RESET_FRAME * FRAME_BITS + 13 * 8 + 4);
+            #(123.0);
+            rst_n = 1'b0;
+            note("rst_n asserted");
+        end
         u_ring.forget();
         u_highway.set_modes(0, 31, EXPECT_NONE);
         #(20.0);
@@ -767,7 +761,8 @@ module pcmrx_tb;
         u_ring.transfer(word, ST_REFUSED, 1'b0, '0, '0, 1'b0, ticket);
         u_ring.check_read(REG_ALARM_MASK, '0);
         u_ring.check_read(REG_ID, CHIP_ID);
-        u_ring.check_memory(SPACE_H1, WATCH_CALL, 3, status_before, '1);
+        if (probes_on)
+            u_ring.check_memory(SPACE_H1, WATCH_CALL, 3, status_before, '1);
         u_ring.flush();
 
         u_highway.wait_frame(RESET_FRAME + 1);
@@ -1484,6 +1479,10 @@ module pcmrx_tb;
             fail($sformatf("fault_macro %0d is not a macro index 0 to %0d", macro, MACROS - 1));
             return;
         end
+        if (!probes_on) begin
+            fail("run mbist_fault plants its fault through the macro probes, so it needs +probes");
+            return;
+        end
         watchdog_ns = 16 * FRAME_NS;
         power_on();
 
@@ -1527,6 +1526,7 @@ module pcmrx_tb;
         scan_in   = '0;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
+        probes_on = $test$plusargs("probes");
         #(1.0);
         $display("NOTE run %s, clk period %0.3f ns", test_name, clk_period);
         case (test_name)
