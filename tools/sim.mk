@@ -7,13 +7,28 @@ PDK_ROOT ?= /opt/pdk
 
 export PDK_ROOT
 
-BENCH_DIR    ?= $(BUILD)/bench
 BENCH_TOP    ?= pcmrx_tb
 BENCH_JOBS   ?= 4
 BENCH_PERIOD ?= 8.333
 BENCH_STATES ?= 4
-BENCH_RUNS   ?= workload limits bits6 rst_n rst_core rst_tdm host_idle alarms ring enable_midframe mbist mbist_fault
-BENCH_FILES  := tb/pcmrx_tb_pkg.sv tb/macro_probe.sv tb/read_gate_probe.sv tb/ring_host.sv tb/tdm_highway.sv tb/pcmrx_tb.sv
+BENCH_PORTS  := workload limits bits6 rst_n rst_core rst_tdm host_idle alarms ring enable_midframe mbist
+
+# The SRAM pin probes look past the chip's ports, so sign-off's main bench
+# runs without them and its extra bench with them. BENCH_PROBES=0 builds the
+# main bench; the default runs every run with the probes.
+BENCH_PROBES ?= 1
+ifeq ($(BENCH_PROBES),1)
+BENCH_DIR    ?= $(BUILD)/bench
+BENCH_RUNS   ?= $(BENCH_PORTS) mbist_fault
+BENCH_FILES  := tb/pcmrx_tb_pkg.sv tb/macro_probe.sv tb/read_gate_probe.sv tb/ring_host.sv tb/tdm_highway.sv \
+                tb/pcmrx_tb.sv tb/probe_binds.sv
+BENCH_ARGS   := +probes
+else
+BENCH_DIR    ?= $(BUILD)/bench_ports
+BENCH_RUNS   ?= $(BENCH_PORTS)
+BENCH_FILES  := tb/pcmrx_tb_pkg.sv tb/ring_host.sv tb/tdm_highway.sv tb/pcmrx_tb.sv
+BENCH_ARGS   :=
+endif
 
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(BENCH_RTL)),)
@@ -86,7 +101,7 @@ bench-runs: $(foreach run,$(BENCH_RUNS),$(BENCH_DIR)/run.$(run).result)
 
 $(BENCH_DIR)/run.%.result:
 	@start=$$(date +%s.%N); \
-	$(BENCH_COMMAND) +test=$* +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/run.$*.log 2>&1; \
+	$(BENCH_COMMAND) +test=$* $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/run.$*.log 2>&1; \
 	code=$$?; \
 	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	last=$$(grep -vE '^(- |FIGURE |[[:space:]]*$$)' $(BENCH_DIR)/run.$*.log | tail -1); \
