@@ -168,10 +168,15 @@ configures the calls.
 Two probe modules are bound into kit cells, ``macro_probe`` into every RM_IHPSG13_1P_512x64_c2_bm_bist and
 ``read_gate_probe`` into every ``sg13g2_slgcp_1``. They see only the pins of these cells, so they work alike on the RTL,
 on the netlist that the mutant check builds, and on the synthesized and final netlists, which keep the names of the
-macro and clock gate instances. Each probe takes its macro from the wrapper name ``u_mem_NAME`` in its instance path, and
-every run fails unless each of the fourteen macros carries exactly one probe of each kind. Pins are sampled in the middle
-of each ``clk`` cycle, from the release of ``rst_n`` in the start sequence on, and each cycle is judged at the next
-sample. The checks below hold the RTL to sections 4.2 and 5.3 of the specification.
+macro and clock gate instances. Each probe takes its macro from the wrapper name ``u_mem_NAME`` in its instance path.
+Pins are sampled in the middle of each ``clk`` cycle, from the release of ``rst_n`` in the start sequence on, and each
+cycle is judged at the next sample. The checks below hold the RTL to sections 4.2 and 5.3 of the specification.
+
+The bind statements stand in ``tb/probe_binds.sv``, and a run uses the probes only with the plusarg ``+probes``. It
+then fails unless each of the fourteen macros carries exactly one probe of each kind. Sign-off's design check refuses a
+bench that reaches inside the design, so its main bench (``design.json``) has no probes, and the extra bench of
+``signoff/pcmrx.toml`` compiles them for the runs ``mbist_fault`` and ``rst_n``. An extra bench counts for coverage and
+mutants, but not at a release.
 
 ===================  ===============================================================================================
 Check                Rule
@@ -215,16 +220,17 @@ Run                  Stimulus                                    Checks         
 ``bits6``            case ``bits6`` (6 bits a symbol) as above;  every byte, so the fill pattern; bit      m2, S4
                      M1 word 3 of calls 0, 37 and 62 read in     count, byte flag, start count and
                      traffic                                     pending byte against the packer's rule
-``rst_n``            ``rst_n`` asserted in timeslot 13, 1 ns     ``tdm_tx`` high in reset and until the    R4, R5, m4,
-                     into the cycle of call 49's H1 status       next frame pulse; H1 word 3 of call 49    reset rule
-                     write, and released, a command shifted      keeps the value read before the reset;
-                     from the first edge; again in timeslot 20   first command ``REFUSED`` and without
-                     with a command from the third edge; calls   effect, second executed; register reset
-                     enabled again in traffic; then test mode    values; M1 words kept; no underrun;
-                     with ``rst_n`` pulsed, ``IDLE_BYTE`` 0x5A,  clean restart; in test mode ``tdm_tx``
-                     a frame pulse on the lines and both soft    high for one timeslot, then
-                     resets written                              ``IDLE_BYTE``, changed on the rising
-                                                                 edge of ``clk``, through the soft resets
+``rst_n``            ``rst_n`` asserted in timeslot 13 (with     ``tdm_tx`` high in reset and until the    R4, R5, m4,
+                     ``+probes`` 1 ns into the cycle of call     next frame pulse; with ``+probes`` H1     reset rule
+                     49's H1 status write) and released, a       word 3 of call 49 keeps the value read
+                     command shifted from the first edge;        before the reset; first command
+                     again in timeslot 20 with a command from    ``REFUSED`` and without effect, second
+                     the third edge; calls enabled again in      executed; register reset values; M1
+                     traffic; then test mode with ``rst_n``      words kept; no underrun; clean restart;
+                     pulsed, ``IDLE_BYTE`` 0x5A, a frame pulse   in test mode ``tdm_tx`` high for one
+                     on the lines and both soft resets written   timeslot, then ``IDLE_BYTE``, changed on
+                                                                 the rising edge of ``clk``, through the
+                                                                 soft resets
 ``rst_core``         ``core_srst`` set in timeslot 13 through    enables refused and ``CALL_ENABLE`` 0;    R1, R3, S1,
                      the ring, released in timeslot 9 two        datapath registers 0; memory commands     m4, reset
                      frames later with a memory read and         and MBIST start ``IN_RESET``; register    rule
@@ -263,11 +269,11 @@ Run                  Stimulus                                    Checks         
                      it runs; traffic afterwards                 March background in M1 and H1;
                                                                  ``IDLE_BYTE`` while disabled, then
                                                                  decoded bytes to vector frame 27
-``mbist_fault``      the read-path fault of section 1.7 in one   done with the failed flag;                R8, alarm
-                     macro, MBIST started with the highways      ``MBIST_FAIL`` holds that macro's bit     rule
-                     stopped; the cause cleared; MBIST started   alone; MBIST cause and ``alarm`` set,
-                     again without the fault                     the cause cleared by a write while the
-                                                                 fail bits stay; the second run clears
+``mbist_fault``      with ``+probes``, the read-path fault of    done with the failed flag;                R8, alarm
+                     section 1.7 in one macro, MBIST started     ``MBIST_FAIL`` holds that macro's bit     rule
+                     with the highways stopped; the cause        alone; MBIST cause and ``alarm`` set,
+                     cleared; MBIST started again without the    the cause cleared by a write while the
+                     fault                                       fail bits stay; the second run clears
                                                                  every fail bit; ``mbist_cycles`` as for
                                                                  ``mbist``
 ===================  ==========================================  ========================================  =============
@@ -296,8 +302,12 @@ The bench covers the following only in part or not at all.
 - Scan shift is not part of this bench. Test mode is run with ``scan_en`` at 0 and ``clk`` at the ring clock's rate.
 - No input reaches the time-out branch of the host memory engine, the default state of the MBIST controller or the
   zero arm of the lane's history select, whose index is at most 56. These lines stay uncovered, and sign-off's coverage
-  check passes without an exclusion (99.6% of lines and 99.4% of branches in run M2 of ``runs/mutants_tests.rst``).
-- Two mutants of the sign-off draw survive in run M2 (29 of 30 caught over all modules, 19 of 20 in control logic), and
+  check passes without an exclusion (99.6% of lines and 99.4% of branches in run M4 of ``runs/mutants_tests.rst``,
+  99.5% and 99.2% by the main bench alone).
+- At a release sign-off counts only the main bench, which has no probes. The five mutants that only the probes catch
+  (section 1.7 and ``runs/mutants_tests.rst``) change nothing at the ports, so a release run would count them as
+  survivors and miss the bar of 26 of 30.
+- Two mutants of the sign-off draw survive in run M4 (29 of 30 caught over all modules, 19 of 20 in control logic), and
   no test can catch them. The error sign of the BMU's far candidate of an odd index never reaches the error, because
   that candidate never becomes the tentative decision (specification, section 3.2). The ``TIMEOUT`` compare of the
   host memory engine is never reached (first item above). Both are listed in the design review as V1 and V2.
@@ -308,8 +318,9 @@ The bench covers the following only in part or not at all.
 =========
 
 ``make bench`` runs every run in the four-state simulator and ``make bench BENCH_STATES=2`` in a two-state build of
-the kind that sign-off runs. ``make bench-run TEST=NAME`` runs one. Logs and a result line for each run are written to
-``build/bench``.
+the kind that sign-off runs. Both compile the probes and run every run with ``+probes``. ``BENCH_PROBES=0`` builds
+sign-off's main bench instead, with the eleven runs at the ports, and writes to ``build/bench_ports``.
+``make bench-run TEST=NAME`` runs one. Logs and a result line for each run are written to ``build/bench``.
 
 5 Own checks
 ============

@@ -4,16 +4,17 @@
    Mutant check before and after the SRAM pin tests
    ============================================================================
 
-============================================
-Mutant Check and the SRAM Pin Tests (M1, M2)
-============================================
+==============================================
+Mutant Check and the SRAM Pin Tests (M1 to M4)
+==============================================
 
 1 Runs
 ======
 
-Both runs are ``signoff run signoff/pcmrx.toml`` with the default draw. Run M1 is ``--only mutants`` on commit
-``a10fe78``, before any change of the testbench. Run M2 is ``--only bench,coverage,mutants`` on commit ``9670afc``.
-Each took about 17 minutes for the mutants beside other work on the machine.
+All four runs are ``signoff run signoff/pcmrx.toml`` with the default draw. Run M1 is ``--only mutants`` on commit
+``a10fe78``, before any change of the testbench. Runs M2, M3 and M4 are ``--only bench,coverage,mutants``, on commit
+``9670afc`` (M2), on commit ``808cad0`` with the pending row removed (M3), and on commit ``937e9f7`` with the probes in
+an extra bench (M4). The mutants took 16 to 28 minutes of each run beside other work on the machine.
 
 2 Cause
 =======
@@ -46,36 +47,54 @@ beside an A_BIST_EN change, one read register load after each read, survivor rea
 pins without an access. The new run ``mbist_fault`` holds bit 37 of the array reads of one macro high and expects that
 macro's fail bit alone. The first reset of the ``rst_n`` run is asserted 1 ns into the cycle of an H1 status write.
 Before M2 each new check was seen to fail on a copy of the RTL with the survivor's change made by hand (poppy, four
-states).
+states). The table gives the run of M4 that caught each survivor and the check that failed on that copy.
 
-==========  =============  ==========================================================================================
-Survivor    Run M2         Check that fails
-==========  =============  ==========================================================================================
-0           caught         macro clock rule, ``test=mbist_fault``
-3           caught         ``MBIST_FAIL`` and failed flag, ``test=mbist_fault``
-10          caught         read register clock rule
-15          caught         survivor read rule
-20          caught         idle pin rule, ``test=rst_n``
-5           survived       none can (specification, section 3.2; design review V1)
-110         survived       none can (interface description, section 3.3; design review V2)
-==========  =============  ==========================================================================================
+==========  =========================  =====================================================================
+Survivor    Run M4                     Check that fails
+==========  =========================  =====================================================================
+0           caught, ``mbist_fault``    macro clock rule
+3           caught, ``mbist_fault``    ``MBIST_FAIL`` and failed flag
+10          caught, ``mbist_fault``    read register clock rule
+15          caught, ``rst_n``          survivor read rule
+20          caught, ``rst_n``          idle pin rule
+5           survived                   none can (specification, section 3.2; design review V1)
+110         survived                   none can (interface description, section 3.3; design review V2)
+==========  =========================  =====================================================================
 
-4 Results
+4 Design check
+==============
+
+Run M3 passed the mutant check with the pending row removed. A later ``--only lock,design`` run on commit ``247ad11``,
+which differs from ``808cad0`` only in a comment, failed, because sign-off does not let its main bench look inside the
+design.
+
+.. code-block:: text
+
+   fail bench/inside: 2 places where the bench reaches inside the design: tb/pcmrx_tb.sv:67 bind
+   RM_IHPSG13_1P_512x64_c2_bm_bist, tb/pcmrx_tb.sv:81 bind sg13g2_slgcp_1
+
+The bind statements moved to ``tb/probe_binds.sv``, which only an extra bench of ``signoff/pcmrx.toml`` compiles, with
+the runs ``mbist_fault`` and ``rst_n`` under ``+probes``. The main bench went back to its eleven runs at the ports, and
+the design check then passed 14 of 14 items. Run M4 is the result.
+
+5 Results
 =========
 
-The table compares the two runs.
+The table compares the runs.
 
-=======================  =============  =============  ==========
-Figure                   Run M1         Run M2         Bar
-=======================  =============  =============  ==========
-mutants, all modules     24 of 30       29 of 30       26
-mutants, control logic   19 of 20       19 of 20       14
-bench runs               11, pass       12, pass
-bench time, two states   not measured   61 s           40 s
-line coverage            not run        99.6%          90%
-branch coverage          not run        99.4%          90%
-=======================  =============  =============  ==========
+=======================  =============  =============  =============  ==========
+Figure                   Run M1         Run M2         Run M4         Bar
+=======================  =============  =============  =============  ==========
+mutants, all modules     24 of 30       29 of 30       29 of 30       26
+mutants, control logic   19 of 20       19 of 20       19 of 20       14
+main bench alone         24 of 30       29 of 30       24 of 30       at release
+main bench runs          11             12             11
+bench time, two states   not measured   61 s           42 s           40 s
+line coverage            not run        99.6%          99.6%          90%
+branch coverage          not run        99.4%          99.4%          90%
+=======================  =============  =============  =============  ==========
 
-The mutant check of M2 passed both bars and failed only its pending row, which said that the check was open, so the
-row was removed. The runs now take 61 s together, above the 40 s that sign-off asks for, which slows gatesim and
-the mutant check. Gatesim was not part of these runs. The RTL was not changed.
+In run M4 the main bench alone reached 99.5% of lines and 99.2% of branches. The extra bench counts for coverage and
+mutants but not at a release, so a release run would judge 24 of 30 mutants over all modules and miss the bar. The five
+mutants that only the probes catch change nothing at the ports. The main bench takes 42 s, above the 40 s that sign-off
+asks for, which slows gatesim and the mutant check. Gatesim was not part of these runs. The RTL was not changed.

@@ -39,21 +39,23 @@ that gave it. Run S1 is the first whole sign-off run (`runs/signoff_first.rst`),
 | Signal routing layers | Metal1 to Metal5 | core signals on Metal1 to Metal5; 37 port nets on TopMetal2 at their bond pads | S1 |
 | Scan chains | 7, within 5% | 7 chains of 904 to 905, shifted end to end | `make check-scan` |
 | MBIST | all 14 macros, simulated on the final netlist | 71,373 cycles, no fail, also on the final netlist | S1, bench `test=mbist` and gatesim |
-| Coverage | 90% of lines and branches | 99.6% and 99.4% | sign-off coverage of commit 9670afc, run M2 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants of commit 9670afc, run M2 (`runs/mutants_tests.rst`) |
+| Coverage | 90% of lines and branches | 99.6% and 99.4% (main bench alone 99.5% and 99.2%) | sign-off coverage of commit 937e9f7, run M4 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; main bench alone 24 of 30, 19 of 20 | sign-off mutants of commit 937e9f7, run M4 (`runs/mutants_tests.rst`) |
 
 ## State
 
 RTL freeze is declared in `doc/spec.rst` section 9.1, at a standard-cell area of 563,407 um2 and the outline above.
 
 Closed: the specification, reference model and vectors, the RTL at `LANES` = 2, the testbench (eleven runs passing on
-the RTL and on the synthesized and final netlists in run S1; twelve since run M2, which added `mbist_fault` and checks
-at the SRAM pins, and passed on the RTL), the mutant check, constraints of the three modes, synthesis, and the layout
-through the filled, seal-ringed GDS, with clean DRC, LVS, antenna, grid, IR drop and equivalence in run S1.
+the RTL and on the synthesized and final netlists in run S1; since run M4 an extra bench adds `mbist_fault` and checks
+at the SRAM pins, passing on the RTL), the mutant check outside a release, constraints of the three modes, synthesis,
+and the layout through the filled, seal-ringed GDS, with clean DRC, LVS, antenna, grid, IR drop and equivalence in run
+S1.
 
 Open, each in `signoff/pending` with its figure: setup slack in band M (-0.37 to -0.40 ns), the shift-mode setup of
 the falling-edge flip-flops at the head of chain 6, the port budgets (fixed in the constraints, not yet judged on a
-layout), the crossing entries (added since, passing alone on the same layout) and the port nets on the top metal.
+layout), the crossing entries (added since, passing alone on the same layout) and the port nets on the top metal. At a
+release the mutant check counts only the main bench, which catches 24 of 30 (run M4), below the bar of 26.
 
 ## Building and testing
 
