@@ -94,8 +94,9 @@ S4    The first 23 releases of a new call come from cleared      The packer disc
 3 Changes during design
 =======================
 
-Work on the reference model and the first layouts found two faults of the plan. Each change was worked through the same
-concrete cases as the plan review.
+Work on the reference model and the layouts found three faults of the plan. D1 and D2 were worked through the same
+concrete cases as the plan review (section 4). D3 follows from the wire counts of a layout run and is covered by the
+runs named in its row.
 
 ====  =========================================================  ==========================================================  ==================================
 No.   Failing case                                               Fix                                                         Covered by
@@ -110,6 +111,10 @@ D2    The first layout overflowed its global route at the        Gaps of 60 um, 
       channel E and band M turn along the macro pin edges;       grows by 60 um in width, and global-route slack went from
       global-route slack was -4.2 ns (TNS -56 ns)                -4.2 to -0.39 ns. The global route still overflowed (3.3%
                                                                  of the die over capacity in run F), see E5
+D3    At 60 um each gap carried about 246 vertical wires         The east column stands at the core's east edge and the two  ``runs/layout_closure.rst``, runs
+      between channel E and band M at row 2, against 125 tracks  gaps are 75.2 um, the outline and row area unchanged.       A2 and E; check-floorplan gap
+      a layer on Metal2 and Metal4; setup fell from +0.23 ns on  After detailed routing setup read -0.445 ns against         widths
+      global routes to -1.13 ns after detailed routing (run A2)  -1.130 ns; the total overflow did not fall
 ====  =========================================================  ==========================================================  ==================================
 
 4 Review of the changes during design
@@ -136,8 +141,8 @@ E3    The die in specification 9.1 did not follow from its       The derivation 
 E4    Starting utilization is 55.5%, not 56%: the core rounds    None. The outline was fixed at RTL freeze and is a limit    ``make check-physical`` (within one
       up to 352 rows, where 351 rows would give 56.05%           of the specification since, so the core keeps 352 rows.     point of 56%)
                                                                  The half point is the rounding up to whole rows
-E5    D2 left the global route over capacity and its setup       Listed open until a layout's global route has no overflow  ``runs/`` records of the layouts
-      negative, which the table did not say                      (the D2 row now says so)
+E5    D2 left the global route over capacity and its setup       Open. The D2 row says so; the overflow, its places and     ``runs/layout_closure.rst``
+      negative, which the table did not say                      causes, and three attempts against it are recorded
 ====  =========================================================  ==========================================================  ==================================
 
 4 Findings of verification

@@ -501,10 +501,13 @@ row 5, pins north   S3, S4, S5
 south strip         spare-cell groups, about 15 um
 ==================  ==================================================================
 
-A strip of cells about 110 um wide on the west side holds the TDM interface and the FIFOs next to the west pads. Two routing
-gaps of 60 um separate the macros of each row. They were planned at 40 um, but the global route of the first layout
-overflowed at their mouths, where the wires between channel E and band M turn along the macro pin edges (run record
-``runs/layout_first.rst``). Utilization is the synthesized standard-cell area over the row area (the core less the
+A strip of cells about 110 um wide on the west side holds the TDM interface and the FIFOs next to the west pads, with a
+30 um halo before the west column. The east column stands at the core's east edge, and two routing gaps of 75.2 um
+separate the macros of each row. The gaps were planned at 40 um and widened to 60 um when the global route of the first
+layout overflowed at their mouths (run record ``runs/layout_first.rst``). At 60 um each gap carried about 246 vertical
+wires between channel E and band M at row 2, against 125 tracks a layer on Metal2 and Metal4, so the halo at the east
+edge, which carried no wire, was given to the gaps (``runs/layout_closure.rst``). The outline and the row area are
+unchanged. Utilization is the synthesized standard-cell area over the row area (the core less the
 macros and their halos) and starts at 56%. The outline is derived in flow/floorplan.tcl from the synthesized area.
 
 9.1 Outline and RTL freeze

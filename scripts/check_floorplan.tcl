@@ -145,9 +145,10 @@ dict for {name inst} $macros {
     judge [expr {[um $placed $depth] >= $min_channel}] \
         [format "u_mem_%s pins face a channel %.1f um deep, at least %.0f" $name [um $placed $depth] $min_channel]
 
-    # keep-out around the macro
-    set keepout [list [expr {$x0 - round($halo_x * $dbu)}] [expr {$y0 - round($macro_halo_y * $dbu)}] \
-                      [expr {$x1 + round($halo_x * $dbu)}] [expr {$y1 + round($macro_halo_y * $dbu)}]]
+    # keep-out around the macro, within the core: the east column stands at
+    # the core's east edge
+    set keepout [list [expr {max($x0 - round($halo_x * $dbu), [$core xMin])}] [expr {$y0 - round($macro_halo_y * $dbu)}] \
+                      [expr {min($x1 + round($halo_x * $dbu), [$core xMax])}] [expr {$y1 + round($macro_halo_y * $dbu)}]]
     set covered 0
     foreach blockage [$placed getBlockages] {
         set bbox [$blockage getBBox]
