@@ -221,16 +221,17 @@ Run                  Stimulus                                    Checks         
                      M1 word 3 of calls 0, 37 and 62 read in     count, byte flag, start count and
                      traffic                                     pending byte against the packer's rule
 ``rst_n``            ``rst_n`` asserted in timeslot 13 (with     ``tdm_tx`` high in reset and until the    R4, R5, m4,
-                     ``+probes`` 1 ns into the cycle of call     next frame pulse; with ``+probes`` H1     reset rule
-                     49's H1 status write) and released, a       word 3 of call 49 keeps the value read
-                     command shifted from the first edge;        before the reset; first command
-                     again in timeslot 20 with a command from    ``REFUSED`` and without effect, second
-                     the third edge; calls enabled again in      executed; register reset values; M1
-                     traffic; then test mode with ``rst_n``      words kept; no underrun; clean restart;
-                     pulsed, ``IDLE_BYTE`` 0x5A, a frame pulse   in test mode ``tdm_tx`` high for one
-                     on the lines and both soft resets written   timeslot, then ``IDLE_BYTE``, changed on
-                                                                 the rising edge of ``clk``, through the
-                                                                 soft resets
+                     ``+probes`` 1 ns into the cycle of the      next frame pulse; with ``+probes`` H1     reset rule
+                     first H1 status write in timeslots 2 to     word 3 of that call keeps the word of
+                     13 of frame 2 that changes its call's       its previous write, and the run fails
+                     word 3) and released, a command shifted     if every write up to timeslot 13 repeats
+                     from the first edge; again in timeslot 20   its word; first command ``REFUSED`` and
+                     with a command from the third edge; calls   without effect, second executed;
+                     enabled again in traffic; then test mode    register reset values; M1 words kept; no
+                     with ``rst_n`` pulsed, ``IDLE_BYTE``        underrun; clean restart; in test mode
+                     0x5A, a frame pulse on the lines and both   ``tdm_tx`` high for one timeslot, then
+                     soft resets written                         ``IDLE_BYTE``, changed on the rising
+                                                                 edge of ``clk``, through the soft resets
 ``rst_core``         ``core_srst`` set in timeslot 13 through    enables refused and ``CALL_ENABLE`` 0;    R1, R3, S1,
                      the ring, released in timeslot 9 two        datapath registers 0; memory commands     m4, reset
                      frames later with a memory read and         and MBIST start ``IN_RESET``; register    rule

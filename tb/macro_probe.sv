@@ -60,7 +60,7 @@ module macro_probe
     // Pins just after the edge that starts a cycle, for a run that cuts that
     // cycle with a reset
     always @(posedge pcmrx_tb.clk) begin
-        if (index == MACRO_H1 && pcmrx_tb.watch_h1_call >= 0) begin
+        if (index == MACRO_H1 && pcmrx_tb.watch_h1) begin
             #(0.5);
             pcmrx_tb.h1_cycle_start(A_MEN, A_WEN, A_ADDR, A_DIN);
         end

@@ -159,12 +159,16 @@ module pcmrx_tb;
     bit          read_known       [MACROS];
     int          survivor_reads   [CALLS];
 
-    // H1 writes of one call that a run waits for: a decision write seen in
-    // the middle of a cycle, and a status write seen at the start of one
-    int          watch_h1_call = -1;
+    // H1 writes that a run waits for: a decision write seen in the middle of
+    // a cycle, and the status write of the same call seen at the start of the
+    // next. The last word 3 written for each call is what H1 holds.
+    bit          watch_h1 = 1'b0;
+    int          watch_call;
     bit          watch_decision;
     bit          watch_status;
     logic [63:0] watch_data;
+    logic [63:0] status_written [CALLS];
+    bit          status_known   [CALLS];
 
     function automatic void macro_cycle(input int index, input logic functional, input logic write_enable,
                                         input logic read_enable, input logic [8:0] address, input logic [63:0] data,
@@ -173,14 +177,20 @@ module pcmrx_tb;
         functional_read[index]  = (functional && read_enable && !write_enable) === 1'b1;
         access_call[index]      = address[8:2];
         any_read[index]         = read;
-        if (index == MACRO_H1 && functional_write[index] && int'(address[8:2]) == watch_h1_call
-            && address[1:0] != 2'd3)
-            watch_decision = 1'b1;
+        if (index == MACRO_H1 && functional_write[index]) begin
+            if (address[1:0] == 2'd3) begin
+                status_written[address[8:2]] = data;
+                status_known[address[8:2]]   = 1'b1;
+            end else if (watch_h1 && !watch_decision) begin
+                watch_call     = int'(address[8:2]);
+                watch_decision = 1'b1;
+            end
+        end
     endfunction
 
     function automatic void h1_cycle_start(input logic enable, input logic write_enable, input logic [8:0] address,
                                            input logic [63:0] data);
-        watch_status = (enable && write_enable) === 1'b1 && int'(address[8:2]) == watch_h1_call
+        watch_status = (enable && write_enable) === 1'b1 && int'(address[8:2]) == watch_call
                     && address[1:0] == 2'd3;
         watch_data   = data;
     endfunction
@@ -703,55 +713,75 @@ module pcmrx_tb;
     // ------------------------------------------------------------------------
     // rst_n in traffic, ring commands from the first and the third edge
     // ------------------------------------------------------------------------
-    // Call whose H1 status write the first reset cuts
-    localparam int WATCH_CALL = 49;
+    // Status writes of the reset frame that the first reset may cut
+    localparam int CUT_FIRST_TIMESLOT = 2;
+    localparam int CUT_LAST_TIMESLOT  = 13;
+
+    // The cut must change H1, or its loss cannot show. Each status write from
+    // CUT_FIRST_TIMESLOT on is compared with the word that its call's last
+    // write left, and the first one that differs is cut. The first write in
+    // CUT_LAST_TIMESLOT is cut in any case, so the run goes on.
+    task automatic cut_status_write(output int call, output logic [63:0] status_before);
+        bit changes;
+        int repeats;
+        u_highway.wait_bit(RESET_FRAME * FRAME_BITS + CUT_FIRST_TIMESLOT * 8);
+        watch_h1 = 1'b1;
+        repeats  = 0;
+        forever begin
+            watch_decision = 1'b0;
+            wait (watch_decision);
+            @(posedge clk);
+            #(1.0);
+            call          = watch_call;
+            status_before = status_written[call];
+            changes       = status_known[call] && watch_data !== status_before;
+            if (!watch_status || changes
+                || u_highway.position() >= RESET_FRAME * FRAME_BITS + CUT_LAST_TIMESLOT * 8)
+                break;
+            repeats++;
+        end
+        rst_n    = 1'b0;
+        watch_h1 = 1'b0;
+        note($sformatf("rst_n asserted in the cycle of call %0d's H1 status write (%0d repeated before it)",
+                       call, repeats));
+        if (!watch_status)
+            fail($sformatf("the cycle after call %0d's decision write carries no status write", call));
+        else if (!changes)
+            fail($sformatf("the status write of call %0d repeats the word %h, so its loss cannot show",
+                           call, status_before));
+    endtask
 
     task automatic run_rst_n();
         int          frames;
         bit          ok;
         int          ticket;
+        int          cut_call;
+        longint      high_from;
         logic [63:0] word;
         logic [63:0] status_before;
         start_case("workload", 1'b0, frames, ok);
         if (!ok)
             return;
 
-        // H1 word 3 of the watched call before its status write in this frame
-        load_at(RESET_FRAME, 2 * 8);
-        u_ring.memory_read(SPACE_H1, WATCH_CALL, 3, status_before);
-        u_ring.flush();
-
-        // With the probes the reset is asserted 1 ns into the cycle of that
-        // status write, which follows the decision write, and the write must
-        // then not take place. Without them it lands at a fixed time in the
-        // same timeslot. A command is shifted from the first edge.
+        // With the probes the reset cuts an H1 status write, which must then
+        // not take place. Without them it lands at a fixed time in timeslot
+        // 13. A command is shifted from the first edge.
         if (probes_on) begin
-            watch_decision = 1'b0;
-            watch_h1_call  = WATCH_CALL;
-            wait (watch_decision);
-            @(posedge clk);
-            #(1.0);
-            rst_n          = 1'b0;
-            watch_h1_call  = -1;
-            note("rst_n asserted in the cycle of an H1 status write");
-            if (!watch_status)
-                fail($sformatf("the cycle after call %0d's decision write carries no status write", WATCH_CALL));
-            else if (watch_data === status_before)
-                fail($sformatf("the status write of call %0d repeats the word %h, so its loss cannot show",
-                               WATCH_CALL, status_before));
+            cut_status_write(cut_call, status_before);
         end else begin
             u_highway.wait_bit(RESET_FRAME * FRAME_BITS + 13 * 8 + 4);
             #(123.0);
             rst_n = 1'b0;
             note("rst_n asserted");
         end
+        high_from = (u_highway.position() / 8 + 1) * 8;
         u_ring.forget();
         u_highway.set_modes(0, 31, EXPECT_NONE);
         #(20.0);
         if (tdm_tx !== 4'hF)
             fail($sformatf("tdm_tx is %b in reset, expected high", tdm_tx));
         check_level("alarm", alarm, 1'b0);
-        u_highway.wait_bit(RESET_FRAME * FRAME_BITS + 14 * 8);
+        u_highway.wait_bit(high_from);
         u_highway.set_modes(0, 31, EXPECT_HIGH);
         #(1500.0);
         u_ring.idle(1);
@@ -762,7 +792,7 @@ module pcmrx_tb;
         u_ring.check_read(REG_ALARM_MASK, '0);
         u_ring.check_read(REG_ID, CHIP_ID);
         if (probes_on)
-            u_ring.check_memory(SPACE_H1, WATCH_CALL, 3, status_before, '1);
+            u_ring.check_memory(SPACE_H1, cut_call, 3, status_before, '1);
         u_ring.flush();
 
         u_highway.wait_frame(RESET_FRAME + 1);
