@@ -19,6 +19,7 @@
     "rtl/pcmrx_core.sv",
     "rtl/register_bank.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/ring_interface.sv",
     "rtl/scheduler.sv",
     "rtl/signed_multiplier.sv",

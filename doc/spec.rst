@@ -391,13 +391,15 @@ Clock          Frequency     Period         Domain
 
 The TDM inputs are sampled on the falling edge of ``tdm_bclk`` by nine flip-flops behind a clock inverter, and every
 other TDM flip-flop uses the rising edge. In test mode (``test_mode`` = 1) the ``tdm_bclk`` and ``ring_clk`` domains are
-clocked from ``clk`` through clock multiplexers, and every reset synchronizer output is replaced by ``rst_n``.
+clocked from ``clk`` through clock multiplexers, and every reset synchronizer and reset stage output is replaced by
+``rst_n``.
 
 6.2 Resets
 ----------
 
 ``rst_n`` resets all three domains. It is asserted asynchronously and released through a two-stage synchronizer in each
-domain. Two bits of the register bank reset one part alone. The table gives what each reset does.
+domain. In the ``clk`` domain the datapath reset reaches each unit, and the register bank's hold, through one more
+stage of its own placed beside the unit, so that the datapath leaves reset one cycle after its synchronizer. Two bits of the register bank reset one part alone. The table gives what each reset does.
 
 =============  =====================================================================================================
 Reset          Effect
@@ -553,4 +555,8 @@ C2    The register bank registers its read multiplexer, the memory     The worst
       cycle later                                                      ``wait_count`` through the time-out and the read
                                                                        multiplexer into ``response_data`` (-0.837 and
                                                                        -0.553 ns, wire-bound across band M)
+C3    Every datapath unit, and the register bank's hold, takes the     Layout run L5 (``runs/layout_closure.rst``):
+      datapath reset from a stage of its own (``reset_stage``), one     recovery -0.152 ns at 11 flops, the one reset tree
+      cycle after the synchronizer                                     running 6.6 ns through buffers from the
+                                                                       synchronizer to flops 1.1 mm away
 ====  ===============================================================  ==================================================

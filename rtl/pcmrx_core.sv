@@ -43,6 +43,30 @@ module pcmrx_core import pcmrx_pkg::*; (
     logic                core_srst_active;
     logic                register_rst_n;
     logic                datapath_rst_n;
+    logic                regs_hold_rst_n;
+    logic                sched_rst_n;
+    logic                est_rst_n;
+    logic                bmu_rst_n;
+    logic                h1_write_stage_rst_n;
+    logic                acs_rst_n;
+    logic                tb_rst_n;
+    logic                pack_rst_n;
+    logic                egress_rst_n;
+    logic                mem_t0_rst_n;
+    logic                mem_t1_rst_n;
+    logic                mem_t2_rst_n;
+    logic                mem_t3_rst_n;
+    logic                mem_h0_rst_n;
+    logic                mem_h1_rst_n;
+    logic                mem_s0_rst_n;
+    logic                mem_s1_rst_n;
+    logic                mem_s2_rst_n;
+    logic                mem_s3_rst_n;
+    logic                mem_s4_rst_n;
+    logic                mem_s5_rst_n;
+    logic                mem_m0_rst_n;
+    logic                mem_m1_rst_n;
+    logic                mbist_rst_n;
     logic                tdm_rst_n;
     logic                ring_rst_n;
     logic                fifo_clk_rst_n;
@@ -217,6 +241,178 @@ module pcmrx_core import pcmrx_pkg::*; (
         .rst_n_out (datapath_rst_n)
     );
 
+    // Each datapath unit, and the register bank's hold, takes the datapath
+    // reset from a stage of its own, placed beside it, one cycle after the
+    // synchronizer. A single tree from the synchronizer missed recovery by
+    // 0.15 ns at flops 1.1 mm away.
+    reset_stage u_regs_hold_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (regs_hold_rst_n)
+    );
+
+    reset_stage u_sched_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (sched_rst_n)
+    );
+
+    reset_stage u_est_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (est_rst_n)
+    );
+
+    reset_stage u_bmu_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (bmu_rst_n)
+    );
+
+    reset_stage u_h1_write_stage_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (h1_write_stage_rst_n)
+    );
+
+    reset_stage u_acs_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (acs_rst_n)
+    );
+
+    reset_stage u_tb_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (tb_rst_n)
+    );
+
+    reset_stage u_pack_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (pack_rst_n)
+    );
+
+    reset_stage u_egress_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (egress_rst_n)
+    );
+
+    reset_stage u_mem_t0_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_t0_rst_n)
+    );
+
+    reset_stage u_mem_t1_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_t1_rst_n)
+    );
+
+    reset_stage u_mem_t2_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_t2_rst_n)
+    );
+
+    reset_stage u_mem_t3_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_t3_rst_n)
+    );
+
+    reset_stage u_mem_h0_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_h0_rst_n)
+    );
+
+    reset_stage u_mem_h1_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_h1_rst_n)
+    );
+
+    reset_stage u_mem_s0_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_s0_rst_n)
+    );
+
+    reset_stage u_mem_s1_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_s1_rst_n)
+    );
+
+    reset_stage u_mem_s2_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_s2_rst_n)
+    );
+
+    reset_stage u_mem_s3_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_s3_rst_n)
+    );
+
+    reset_stage u_mem_s4_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_s4_rst_n)
+    );
+
+    reset_stage u_mem_s5_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_s5_rst_n)
+    );
+
+    reset_stage u_mem_m0_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_m0_rst_n)
+    );
+
+    reset_stage u_mem_m1_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mem_m1_rst_n)
+    );
+
+    reset_stage u_mbist_reset (
+        .clk       (clk),
+        .rst_n     (datapath_rst_n),
+        .test_mode (test_mode),
+        .rst_n_out (mbist_rst_n)
+    );
+
     reset_sync u_tdm_reset_sync (
         .clk       (tdm_clock),
         .rst_n     (tdm_reset_n),
@@ -265,7 +461,7 @@ module pcmrx_core import pcmrx_pkg::*; (
         .response_data   (response_data)
     );
 
-    assign core_srst_active = !datapath_rst_n;
+    assign core_srst_active = !regs_hold_rst_n;
 
     register_bank u_regs (
         .clk              (clk),
@@ -432,7 +628,7 @@ module pcmrx_core import pcmrx_pkg::*; (
     // ------------------------------------------------------------------------
     scheduler u_sched (
         .clk              (clk),
-        .rst_n            (datapath_rst_n),
+        .rst_n            (sched_rst_n),
         .ingress_empty    (ingress_empty),
         .ingress_data     (ingress_data),
         .ingress_read     (ingress_read),
@@ -463,7 +659,7 @@ module pcmrx_core import pcmrx_pkg::*; (
     // ------------------------------------------------------------------------
     estimator u_est (
         .clk         (clk),
-        .rst_n       (datapath_rst_n),
+        .rst_n       (est_rst_n),
         .slot_start  (slot_start),
         .slot_cycle  (slot_cycle),
         .token       (token[0]),
@@ -482,7 +678,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     branch_metric_unit u_bmu (
         .clk           (clk),
-        .rst_n         (datapath_rst_n),
+        .rst_n         (bmu_rst_n),
         .slot_start    (slot_start),
         .slot_cycle    (slot_cycle),
         .token         (token[1]),
@@ -498,14 +694,14 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     h1_write_stage u_h1_write_stage (
         .clk         (clk),
-        .rst_n       (datapath_rst_n),
+        .rst_n       (h1_write_stage_rst_n),
         .request_in  (bmu_h1_request),
         .request_out (h1_stage_request)
     );
 
     add_compare_select u_acs (
         .clk           (clk),
-        .rst_n         (datapath_rst_n),
+        .rst_n         (acs_rst_n),
         .slot_start    (slot_start),
         .slot_cycle    (slot_cycle),
         .token         (token[2]),
@@ -520,7 +716,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     traceback u_tb (
         .clk        (clk),
-        .rst_n      (datapath_rst_n),
+        .rst_n      (tb_rst_n),
         .slot_start (slot_start),
         .slot_cycle (slot_cycle),
         .token      (token[3]),
@@ -533,7 +729,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     byte_packer u_pack (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (pack_rst_n),
         .slot_start   (slot_start),
         .slot_cycle   (slot_cycle),
         .token        (token[4]),
@@ -549,7 +745,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     egress_reader u_egress (
         .clk              (clk),
-        .rst_n            (datapath_rst_n),
+        .rst_n            (egress_rst_n),
         .slot_start       (slot_start),
         .slot_cycle       (slot_cycle),
         .timeslot_start   (timeslot_start),
@@ -602,7 +798,7 @@ module pcmrx_core import pcmrx_pkg::*; (
     // ------------------------------------------------------------------------
     sram_512x64 u_mem_t0 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_t0_rst_n),
         .test_mode    (test_mode),
         .request      (est_t_request[0]),
         .rdata        (t_rdata[0]),
@@ -621,7 +817,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     sram_512x64 u_mem_t1 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_t1_rst_n),
         .test_mode    (test_mode),
         .request      (est_t_request[1]),
         .rdata        (t_rdata[1]),
@@ -640,7 +836,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     sram_512x64 u_mem_t2 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_t2_rst_n),
         .test_mode    (test_mode),
         .request      (est_t_request[2]),
         .rdata        (t_rdata[2]),
@@ -659,7 +855,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     sram_512x64 u_mem_t3 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_t3_rst_n),
         .test_mode    (test_mode),
         .request      (est_t_request[3]),
         .rdata        (t_rdata[3]),
@@ -678,7 +874,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     sram_512x64 u_mem_h0 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_h0_rst_n),
         .test_mode    (test_mode),
         .request      (est_h0_request),
         .rdata        (h0_rdata),
@@ -697,7 +893,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     sram_512x64 u_mem_h1 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_h1_rst_n),
         .test_mode    (test_mode),
         .request      (h1_request),
         .rdata        (h1_rdata),
@@ -716,7 +912,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     sram_512x64 u_mem_s0 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_s0_rst_n),
         .test_mode    (test_mode),
         .request      (s_request[0]),
         .rdata        (s_rdata[0]),
@@ -735,7 +931,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     sram_512x64 u_mem_s1 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_s1_rst_n),
         .test_mode    (test_mode),
         .request      (s_request[1]),
         .rdata        (s_rdata[1]),
@@ -754,7 +950,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     sram_512x64 u_mem_s2 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_s2_rst_n),
         .test_mode    (test_mode),
         .request      (s_request[2]),
         .rdata        (s_rdata[2]),
@@ -773,7 +969,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     sram_512x64 u_mem_s3 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_s3_rst_n),
         .test_mode    (test_mode),
         .request      (s_request[3]),
         .rdata        (s_rdata[3]),
@@ -792,7 +988,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     sram_512x64 u_mem_s4 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_s4_rst_n),
         .test_mode    (test_mode),
         .request      (s_request[4]),
         .rdata        (s_rdata[4]),
@@ -811,7 +1007,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     sram_512x64 u_mem_s5 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_s5_rst_n),
         .test_mode    (test_mode),
         .request      (s_request[5]),
         .rdata        (s_rdata[5]),
@@ -830,7 +1026,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     sram_512x64 u_mem_m0 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_m0_rst_n),
         .test_mode    (test_mode),
         .request      (acs_m0_request),
         .rdata        (m0_rdata),
@@ -849,7 +1045,7 @@ module pcmrx_core import pcmrx_pkg::*; (
 
     sram_512x64 u_mem_m1 (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mem_m1_rst_n),
         .test_mode    (test_mode),
         .request      (m1_request),
         .rdata        (m1_rdata),
@@ -871,7 +1067,7 @@ module pcmrx_core import pcmrx_pkg::*; (
     // ------------------------------------------------------------------------
     mbist_controller u_mbist (
         .clk          (clk),
-        .rst_n        (datapath_rst_n),
+        .rst_n        (mbist_rst_n),
         .start        (mbist_start),
         .running      (mbist_running),
         .done         (mbist_done),
