@@ -52,7 +52,7 @@ $(BENCH_PADS): $(BENCH_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 	mkdir -p $(BENCH_DIR)
 	yosys -q -p "read_liberty $<; write_verilog -noattr $@"
 
-$(BENCH_DIR)/files.f: $(BENCH_PADS) tools/sim.mk
+$(BENCH_DIR)/files.f: $(BENCH_PADS) tools/sim.mk design.json
 	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES) > $@
 
 # -----------------------------------------------------------------------------
