@@ -74,7 +74,7 @@ foreach hook $::env(STAGE_HOOKS) {
 # Setup and hold repair, every scene
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -106,7 +106,7 @@ global_route -start_incremental
 hang_macro_clocks $block $macro_clock_gate $macro_clock_advance $macro_clock_tolerance $cts_cluster_size routed
 report_macro_clocks retapped
 
-repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
+repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin {*}$repair_design_options
 if {[worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }

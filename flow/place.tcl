@@ -34,7 +34,7 @@ global_placement -timing_driven -incremental -density $place_density
 set_clock_latency -0.9 [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK"]
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement

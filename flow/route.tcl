@@ -264,7 +264,7 @@ if {[catch {global_route -verbose -congestion_report_file $::env(STAGE_OUTPUT).c
 # routes, and the timing they gave, stay as they are.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

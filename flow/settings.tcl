@@ -118,6 +118,9 @@ set macro_clock_tolerance 0.25
 set macro_clock_gate     {*u_mem_*.u_clock_gate.u_cell}
 set sync_hold_cell       sg13g2_dlygate4sd1_1
 set setup_margin         0.4
+
+# Options that the tool hooks add to every design repair
+set repair_design_options {}
 set hold_margin          0.05
 
 # ----------------------------------------------------------------------------
