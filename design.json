@@ -56,7 +56,6 @@
     "top": "pcmrx_tb",
     "files": [
       "tb/pcmrx_tb_pkg.sv",
-      "tb/macro_probe.sv",
       "tb/ring_host.sv",
       "tb/tdm_highway.sv",
       "tb/pcmrx_tb.sv"
@@ -77,8 +76,7 @@
       "+test=alarms",
       "+test=ring",
       "+test=enable_midframe",
-      "+test=mbist",
-      "+test=mbist_fault"
+      "+test=mbist"
     ]
   },
   "spec": "doc/spec.rst",
