@@ -18,7 +18,8 @@ slow corner of func or mbist every time), hold the worst of the nine. GR is the 
 routes. DR is the start of the ECO stage, on the extraction of the detailed route. Final is the final report.
 
 The netlist of commit 45c52aa (Gray-mapped trellis) was used up to run E, that of commit ea982e0 (registered
-response of the register bank) from run I on.
+response of the register bank, change C2 of the specification) in runs L4 to K2, and that of commit 9f56fb6 (a reset
+stage for each datapath unit, change C3) in run L6.
 
 =====  =========================================  ========  ========  ========  ========  ==========  ===========
 Run    Change against the run before              CTS (ns)  GR (ns)   DR (ns)   Final     Hold final  GR overflow
@@ -35,8 +36,19 @@ L3     A2, setup margin 0.4 ns at the tree and    +0.433    -0.155    -0.573    
        global route, pin swaps and remapping
 D      L3, gaps of 75 um (east column at the      +0.471    -1.672    stopped   stopped   n/a         27,285
        core edge), hold margin 0.1 ns
-E      D, hold margin 0.05 ns                     +0.471    -0.503    -0.445    see text  see text    31,253
+E      D, hold margin 0.05 ns                     +0.471    -0.503    -0.445    -0.398    +0.021      31,253
+L4     E on the netlist of commit ea982e0         +0.324    -0.143    -1.033    -0.215    +0.052      not read
+L5     L4, three ECO rounds, the best kept        as L4     as L4     as L4     -0.156    +0.080      as L4
+J      L5, signal routing on Metal2 to Metal5     +0.324    failed    stopped   stopped   n/a         38,423
+K2     L5, wires cut at 500 um by the repairs,    not read  failed    stopped   stopped   n/a         55,506
+       nets of ports under case analysis too
+L6     L5 on the netlist of commit 9f56fb6,       +0.485    +0.079    -0.908    +0.207    +0.101      31,812
+       nets of ports under case analysis too
 =====  =========================================  ========  ========  ========  ========  ==========  ===========
+
+In run J the global route failed, and the router named the place: 1,133 nets must cross the edge of the centre of
+channel E, between H0 and H1, where it counted 697 tracks without Metal1. In run K2 the repeaters of the cut wires
+raised the demand from 19% to 23% of the tracks and the global route failed. Neither change was kept.
 
 Runs that stopped ended at the route stage's limit of -0.6 ns on global routes, before detailed routing. Every run
 that was detail-routed ended with no router violation.
@@ -87,7 +99,51 @@ Metal2 and Metal4, against 125 tracks a layer, and 425 of the 474 wires connecte
 write requests to the H1 write stage, H1 read data to the register bank, the estimator's error to the BMU, the
 scheduler's tokens, and the MBIST ports of the six northern macros.
 
-Three changes were tried against it: placement with its routability aim (run A, no change in overflow), lower layer
-adjustments (runs B and C; C cut the overflow to 17,517 tracks but lost timing), and wider gaps (runs D and E: the gap
-overflow fell from 9,716 to 5,568 tracks, but more wires turned into channel E and the total did not fall). None
-removed it, and detailed routing starts from a global route with overflow.
+The worst place is the centre of channel E, where H0 (pins south) and H1 (pins north) face each other across 111 um
+with 702 pins, and the history read data of both go to the estimator lanes under T0 and T1 at either end of the
+channel. With Metal1 left out of signal routing (run J) the router reported that 1,133 nets must leave that area
+across 697 tracks.
+
+Four changes were tried against the overflow: placement with its routability aim (run A, no change), lower layer
+adjustments (runs B and C; C cut the overflow to 17,517 tracks but lost timing), wider gaps (runs D and E: the gap
+overflow fell from 9,716 to 5,568 tracks, but more wires turned into channel E and the total did not fall), and
+repeaters on every wire over 500 um (run K2, which raised the demand and failed). None removed it, and detailed
+routing starts from a global route with overflow. Removing it needs the floorplan to stop H0 and H1 from facing each
+other across channel E, which the frozen row plan of the specification (section 9) does not allow without a change
+of the plan.
+
+5 Closure in run L6
+===================
+
+Run L5 met setup and hold in every scene on the flow's reading (-0.156 ns, then recovery alone in sign-off) but
+missed two items in sign-off, both from nets that the repairs had built or left:
+
+.. code-block:: text
+
+   fail recovery/func/slow_1p08V_125C: -0.15163 ns (at least 0), u_core.u_core_reset_sync.stage2_q$_DFF_PN0_/Q to
+        u_core.u_sched.octets[55]$_DFFE_PN0P_/RESET_B; 11 of 6406 endpoints miss, by 1.351 ns in all
+   fail slew/func/slow_1p08V_125C: 7 pins over; worst u_core.u_mem_t1.u_read_clock_gate.u_cell/SCE 3.951 ns (at most 2.507)
+
+The datapath reset ran from its one synchronizer through 6.6 ns of slew buffers to flops 1.1 mm away, so each
+datapath unit now takes it from a reset stage of its own, one cycle later (change C3 of the specification). The
+``test_mode`` net reached the 28 SRAM clock gates unbuffered, because the layout tool's design repair leaves nets of
+ports under case analysis alone unless told otherwise (``tools/README.rst``). Both fixes went into run L6.
+
+``signoff run --only slack,electrical,sdc,crossings,clocks,routing,antenna`` on run L6 (run folder ``l6``) passed every
+item: slack 60 of 60, electrical 28 of 28, sdc 31 of 31, crossings 14 of 14, clocks 21 of 21 and antenna 1 of 1. The
+two failures left were the stale pending rows of slack and electrical, which were then removed.
+
+==========================  ================  ================
+Figure                      Run A2            Run L6
+==========================  ================  ================
+Setup, worst scene          -0.553 ns         +0.207 ns
+Hold, worst scene           +0.137 ns         +0.101 ns
+Recovery                    met               met
+Slew and capacitance        11 pins over      none
+Global route overflow       22,399 tracks     31,812 tracks
+==========================  ================  ================
+
+The global route of run L6 still overflowed its adjusted capacity, so detailed routing did not start from a route
+without overflow. The detailed route ended with no violation, and the ECO's first round brought setup from -0.908 ns
+after detailed routing to +0.207 ns.
+
