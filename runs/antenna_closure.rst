@@ -127,12 +127,12 @@ The table gives the antenna rules of each run and what it found.
 ==========================================  ======================  =========================
 Rule                                        Sign-off ``antenna``    Kit deck ``antenna.drc``
 ==========================================  ======================  =========================
-Contact, cumulative area ratio 30           run: 0 nets             not in the deck
+Contact, cumulative area ratio 30           not in its report       not in the deck
 Metal1 to TopMetal2, cumulative area        run: 0 nets             run: 0 markers
 ratio 200 (Ant.b), with a diode above
-0.16 um2 3200 (LEF) or 20000 (Ant.e)
+0.16 um2 3200 up (LEF) or 20000 (Ant.e)
 Via1 to TopVia2, area ratio 20 (Ant.d),     run: 0 nets             run: 0 markers
-with a diode 80 (LEF) or 500 (Ant.f)
+with a diode 80 up (LEF) or 500 (Ant.f)
 GatPoly on field oxide, ratio 200 (Ant.a)   not run                 run: 0 markers
 Contact area, ratio 20 (Ant.c)              not run                 run: 0 markers
 Diode area at least 0.16 um2 (Ant.g)        not run                 run: 0 markers
@@ -151,10 +151,18 @@ main and density rules and not ``antenna.drc``, an optional deck of
 ``run_drc.py``, so those rules stand in no sign-off check. The kit's deck
 wrote 31 rule categories and no marker. Note that the deck counts a
 driver's diffusion that only a higher metal joins to the gate as a diode,
-so its Ant.e and Ant.f limits apply to most nets and it is weaker than the
-LEF rules on them.
+so its Ant.e and Ant.f limits apply to every net with a driver, and it is
+weaker than the LEF rules on them. The LEF's contact rule appears in no
+report of ``check_antennas``, whose layers start at Metal1.
 
-Some lines of the two runs:
+A second run, ``signoff run signoff/pcmrx.toml --only drc,lvs -j 4``
+(output in ``build/signoff/decks_h``), judged the same GDS. It passed
+``drc`` (3 of 3, the kit's main and density rules, 39 minutes) and ``lvs``
+(24 of 24, 29 minutes), so the 196 diodes and the jumps are drawn clean and
+connected as the database has them. The extra rules were left out, as
+``signoff/pcmrx.toml`` sets for a design of over 10,000 cells.
+
+Some lines of the runs:
 
 .. code-block:: text
 
@@ -166,6 +174,10 @@ Some lines of the two runs:
    Executing rule Ant.i
    KLayout DRC Check Passed: No DRC violations detected in the layout.
 
+   PASS  lvs          24 of 24 items passed, 1764 s
+   PASS  drc          3 of 3 items passed, 2364 s
+           note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+
 4 Not checked
 =============
 
@@ -175,8 +187,11 @@ of the kit's deck, which counts only real diodes, was not run. The report
 of the closure after its diodes is overwritten by the next check, so the
 pins still in violation at that point were counted and not named. The jumps
 that ``repair_antennas -jumper_only`` made were counted from its log and
-not inspected one by one. Only sign-off's ``antenna``, ``routing`` and
-``placement`` checks were run on run AC1. DRC_LVS The timing of run AC1, whose
-router did not repair antennas, was not judged by sign-off and is no
-layout to sign off. With the router's repair in place, the closure acted
-only on the snapshot's ``7_eco.odb`` as described in section 2.
+not inspected one by one. Of sign-off, only ``antenna``, ``routing``,
+``placement``, ``drc`` and ``lvs`` were run on run AC1. Its timing, which the
+flow read as +0.076 ns of setup slack against -0.468 ns on the snapshot,
+was not judged by sign-off, and run AC1, whose router did not repair
+antennas, is no layout to sign off. With the router's repair in place the
+closure was run only on the snapshot's ``7_eco.odb``, outside make, as
+section 2 says. No layout of the default setting was made with these
+scripts.
