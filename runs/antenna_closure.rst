@@ -83,10 +83,14 @@ cleared them all. The finish stage counted 0 antenna and 0 routing rule
 violations, and the final report of the flow read setup +0.076 ns and hold
 +0.133 ns with no negative slack.
 
-In the snapshot itself, whose router repaired as usual, ``repair_antennas``
-found 4 nets at global route, the detailed route's own cure found and
-cleared 231, and the ECO stage found none. The closure read 0 violations on
-its ``7_eco.odb`` and changed nothing.
+Run AC2 is ``make finish PNR_THREADS=4`` with the default setting at
+commit ``5ccfb04``, in a second build folder that held another copy of the
+same snapshot. Its router repaired as usual: ``repair_antennas`` found 4
+nets at global route, and the detailed route's own cure found and cleared
+231. The closure read 0 violations in both ECO rounds and changed nothing,
+and the finish stage counted 0 antenna and 0 routing rule violations. The
+stages took 243, 210, 149 and 4 s. The snapshot's own ECO stage had also
+found no violation.
 
 Some lines of the logs and reports of run AC1:
 
@@ -191,7 +195,5 @@ not inspected one by one. Of sign-off, only ``antenna``, ``routing``,
 ``placement``, ``drc`` and ``lvs`` were run on run AC1. Its timing, which the
 flow read as +0.076 ns of setup slack against -0.468 ns on the snapshot,
 was not judged by sign-off, and run AC1, whose router did not repair
-antennas, is no layout to sign off. With the router's repair in place the
-closure was run only on the snapshot's ``7_eco.odb``, outside make, as
-section 2 says. No layout of the default setting was made with these
-scripts.
+antennas, is no layout to sign off. Run AC2 was taken to the finish stage
+only: no GDS, final report or sign-off check was made of it.

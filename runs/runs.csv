@@ -15,8 +15,4 @@ signoff_s1,2026-12-21,424bf31,signoff,-0.369,-9.000,-0.041,,0,31731,563159,whole
 scan_order,2026-12-21,4b87490,place,0.645,0.000,,2.3% of die,,,,scan chains with rising-edge heads and tails; shift setup at scan_in[6] 20.222 ns at placement; see scan_order.rst
 handoff_h1,2026-12-21,5c5d0f6,handoff,-0.887,,-0.089,,,,,timing model sessions on sign-off's parasitics; see handoff_first.rst
 layout_ac1,2026-12-21,cbfcd3e,finish,0.076,0.000,0.133,3.5% of die,0,,,antenna repair held back (PNR_ANTENNA_REPAIR=0); ECO closure took 229 and 3 violating nets to 0 with 196 diodes and 52 jumps; flow's own timing; see antenna_closure.rst
-final_n1,2026-12-21,ef474dd,gates,,,,,,,,timed mbist and mbist_fault with slow-corner SDF; scan shift and reset outputs on the final netlist of a layout snapshot; see final_netlist_tests.rst
-layout_a2,2026-12-21,5878eb5,finish,-0.553,-2.099,0.137,22399 tracks,0,,,nine scenes and corner parasitics; sign-off read the same slack; see layout_closure.rst
-layout_e,2026-12-21,2098b70,finish,-0.398,,0.021,31253 tracks,0,,,gaps of 75 um; setup margin 0.4 ns and pin swaps before routing; see layout_closure.rst
-layout_l5,2026-12-21,40f7042,finish,-0.156,,0.080,as L4,0,,,registered register-bank response; best of three ECO rounds; sign-off recovery -0.152 and 7 slew pins; see layout_closure.rst
-layout_l6,2026-12-21,bbb8424,finish,0.207,0.000,0.101,31812 tracks,0,,,reset stage for each datapath unit; nets of ports under case analysis repaired; sign-off slack and electrical pass; see layout_closure.rst
+layout_ac2,2026-12-21,5ccfb04,finish,,,,3.5% of die,0,,,default antenna setting; the ECO closure read 0 violations in both rounds; see antenna_closure.rst
