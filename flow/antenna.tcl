@@ -194,8 +194,8 @@ if {[dict size $violations] > 0} {
     global_connect
     check_placement
 
-    # Only the nets that gained a diode lose their wires; every other wire
-    # stays as routed.
+    # Only the nets that gained a diode lose their wires, and every other
+    # wire stays as routed.
     set diode_nets [lsort -unique $diode_nets]
     foreach net_name $diode_nets {
         set wire [[$block findNet $net_name] getWire]
