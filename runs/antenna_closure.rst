@@ -115,6 +115,18 @@ Some lines of the logs and reports of run AC1:
    8_finish.log:
    finish: 0 antenna violations, 0 routing rule violations
 
+Run AC3 is ``make finish PNR_THREADS=4 PNR_ANTENNA_REPAIR=0`` at commit
+``b903d87``, the merge with the main line (timing of every scene and
+the new register bank), from synthesis in a third build folder. Its route
+stage left 344 nets (350 pins) in violation. The first ECO round's closure
+read 331, placed 301 diodes on 294 nets, and left 42 nets with 37 pins
+without a free site, for which ``repair_antennas -jumper_only`` inserted 48
+jumps. Unlike run AC1, the detailed route after the diodes took 585 s, and
+the one after the jumps held 59 spacing violations for several iterations.
+The run had not finished that route when this record was written, and it
+was stopped, so the closure is not yet seen to end clean on the merged
+flow.
+
 3 Antenna rules at sign-off
 ===========================
 
