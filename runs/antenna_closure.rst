@@ -121,11 +121,13 @@ the new register bank), from synthesis in a third build folder. Its route
 stage left 344 nets (350 pins) in violation. The first ECO round's closure
 read 331, placed 301 diodes on 294 nets, and left 42 nets with 37 pins
 without a free site, for which ``repair_antennas -jumper_only`` inserted 48
-jumps. Unlike run AC1, the detailed route after the diodes took 585 s, and
-the one after the jumps held 59 spacing violations for several iterations.
-The run had not finished that route when this record was written, and it
-was stopped, so the closure is not yet seen to end clean on the merged
-flow.
+jumps. Unlike run AC1, the detailed route after the diodes took 585 s and
+the one after the jumps 647 s, and that route ended with 15 routing rule
+violations (``7_eco_1.drc.rpt``) and 2 nets still in violation. The stage
+took 1,757 s. The run was stopped while the second ECO round extracted its
+parasitics, for want of time, so the closure is not yet seen to end clean
+on the merged flow, and the congestion around the diodes and jumps there is
+the next work.
 
 3 Antenna rules at sign-off
 ===========================

@@ -16,4 +16,4 @@ scan_order,2026-12-21,4b87490,place,0.645,0.000,,2.3% of die,,,,scan chains with
 handoff_h1,2026-12-21,5c5d0f6,handoff,-0.887,,-0.089,,,,,timing model sessions on sign-off's parasitics; see handoff_first.rst
 layout_ac1,2026-12-21,cbfcd3e,finish,0.076,0.000,0.133,3.5% of die,0,,,antenna repair held back (PNR_ANTENNA_REPAIR=0); ECO closure took 229 and 3 violating nets to 0 with 196 diodes and 52 jumps; flow's own timing; see antenna_closure.rst
 layout_ac2,2026-12-21,5ccfb04,finish,,,,3.5% of die,0,,,default antenna setting; the ECO closure read 0 violations in both rounds; see antenna_closure.rst
-layout_ac3,2026-12-21,b903d87,eco,,,,,,,,antenna repair held back on the merged flow; 331 nets into the ECO closure, 301 diodes and 48 jumps; stopped in the detailed route after the jumps with 59 spacing violations; see antenna_closure.rst
+layout_ac3,2026-12-21,b903d87,eco,,,,,15,,,antenna repair held back on the merged flow; first ECO round took 331 violating nets to 2 with 301 diodes and 48 jumps, leaving 15 routing rule violations; stopped in the second round; see antenna_closure.rst
