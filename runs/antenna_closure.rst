@@ -126,8 +126,8 @@ the one after the jumps 647 s, and that route ended with 15 routing rule
 violations (``7_eco_1.drc.rpt``) and 2 nets still in violation. The stage
 took 1,757 s. The run was stopped while the second ECO round extracted its
 parasitics, for want of time, so the closure is not yet seen to end clean
-on the merged flow, and the congestion around the diodes and jumps there is
-the next work.
+on the merged flow. The 15 routing violations were not examined, and they
+are the next work.
 
 3 Antenna rules at sign-off
 ===========================
