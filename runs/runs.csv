@@ -18,6 +18,7 @@ layout_ac1,2026-12-21,cbfcd3e,finish,0.076,0.000,0.133,3.5% of die,0,,,antenna r
 layout_ac2,2026-12-21,5ccfb04,finish,,,,3.5% of die,0,,,default antenna setting; the ECO closure read 0 violations in both rounds; see antenna_closure.rst
 layout_ac3,2026-12-21,b903d87,eco,,,,,15,,,antenna repair held back on the merged flow; first ECO round took 331 violating nets to 2 with 301 diodes and 48 jumps, leaving 15 routing rule violations; stopped in the second round; see antenna_closure.rst
 final_n1,2026-12-21,ef474dd,gates,,,,,,,,timed mbist and mbist_fault with slow-corner SDF; scan shift and reset outputs on the final netlist of a layout snapshot; see final_netlist_tests.rst
-layout_a2,2026-12-21,5878eb5,finish,-0.553,-2.099,0.137,22399 tracks,0,,,nine scenes and corner parasitics; sign-off read the same slack; see layout_closure.rst
-layout_l5,2026-12-21,40f7042,finish,-0.156,,0.080,as L4,0,,,registered register-bank response; best of three ECO rounds; sign-off recovery -0.152 and 7 slew pins; see layout_closure.rst
-layout_l6,2026-12-21,bbb8424,finish,0.207,0.000,0.101,31812 tracks,0,,,reset stage for each datapath unit; nets of ports under case analysis repaired; sign-off slack and electrical pass; see layout_closure.rst
+closure_a2,2026-12-21,5878eb5,finish,-0.553,-2.099,0.137,22399 tracks,0,,,nine scenes and corner parasitics; sign-off read the same slack; see layout_closure.rst
+closure_l5,2026-12-21,40f7042,finish,-0.156,,0.080,as L4,0,,,registered register-bank response; best of three ECO rounds; sign-off recovery -0.152 and 7 slew pins; see layout_closure.rst
+closure_l6,2026-12-21,bbb8424,finish,0.207,0.000,0.101,31812 tracks,0,,,reset stage for each datapath unit; nets of ports under case analysis repaired; sign-off slack and electrical pass; see layout_closure.rst
+closure_e,2026-12-21,2098b70,finish,-0.398,,0.021,31253 tracks,0,,,gaps of 75 um; setup margin 0.4 ns and pin swaps before routing; see layout_closure.rst
