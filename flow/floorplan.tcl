@@ -52,6 +52,13 @@ set strip_rows   [expr {int(ceil($spare_strip_height / $row_height))}]
 set keepout_area [expr {$macro_count * $column_width * $band_rows * $row_height}]
 set row_area     [expr {$cell_area / $target_utilization}]
 set core_rows    [expr {int(ceil(($row_area + $keepout_area) / $core_width / $row_height))}]
+
+# The outline was fixed at RTL freeze, so later changes of the cell area
+# move the utilization, not the rows.
+if {$frozen_core_rows ne ""} {
+    puts [format "floorplan: %d rows frozen, %d derived from the cell area" $frozen_core_rows $core_rows]
+    set core_rows $frozen_core_rows
+}
 set channel_rows [expr {$core_rows - 5 * $band_rows - 3 * $strip_rows}]
 if {$channel_rows < 3 * $strip_rows} {
     error "floorplan: $channel_rows channel rows left, too few for channels E, M and V"

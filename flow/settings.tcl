@@ -39,6 +39,10 @@ set rc_script $platform_dir/setRC.tcl
 set core_site          CoreSite
 set target_utilization 0.56
 
+# Core rows of the outline fixed at RTL freeze (specification 9.1); empty
+# derives them from the cell area
+set frozen_core_rows   352
+
 # Seal ring offset 70, bond pad 70, pad cell 180 and 40 for the core ring.
 set seal_ring_offset   70.0
 set bond_pad_size      70.0
