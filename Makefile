@@ -45,9 +45,11 @@ signoff-sources:
 	signoff run signoff/$(NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(NAME).sources
 
 # The whole run: synthesis, layout and GDS are rebuilt as their inputs
-# require, the command runs with --record, and the own checks of the final
-# netlist and layout follow. Every step runs, and the target fails if any did.
-SIGNOFF_OWN_CHECKS := check-scan-final check-reset-final check-physical
+# require, the command runs with --record, and the own checks follow on the
+# final netlist and layout (scan shift through every chain, outputs after
+# reset, utilization, decaps and spare reach). Every step runs, and the
+# target fails if any did.
+SIGNOFF_OWN_CHECKS := check-scan check-reset-netlist check-physical
 
 signoff: layout
 	@status=0; \
