@@ -28,10 +28,21 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # Parasitics of the sign-off extraction
 # ----------------------------------------------------------------------------
 # The extraction leaves out the port nets, which join a pad to its bond pad
-# as special nets, and the open outputs of the spare cells. The make rule
-# fails on any other unannotated driver.
+# as special nets, and nets without loads, such as the open outputs of the
+# spare cells. The make rule fails on any other unannotated driver.
 read_spef $::env(SDF_SPEF)
 report_parasitic_annotation -report_unannotated
+
+# A driver whose net has no load has no wire to extract either
+foreach net [get_nets -hierarchical *] {
+    set pins [get_pins -quiet -of_objects $net]
+    if {[llength [get_pins -quiet $pins -filter "direction == input"]] == 0
+            && [llength [get_ports -quiet -of_objects $net]] == 0} {
+        foreach pin [get_pins -quiet $pins -filter "direction == output"] {
+            puts "sdf: driver without loads [get_full_name $pin]"
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # SDF
