@@ -168,12 +168,15 @@ $(GATES_SDF): $(GATES_NETLIST) $(GATES_SPEF) flow/write_sdf.tcl flow/settings.tc
 	    || { tail -5 $(GATES_DIR)/sdf.log; echo "gates: SDF FAILED, see $(GATES_DIR)/sdf.log"; exit 1; }
 	@awk '/partially unannotated/ { listing = 0; next } /unannotated drivers/ { listing = 1; next } listing' \
 	    $(GATES_DIR)/sdf.log > $(GATES_DIR)/sdf.unannotated.txt
-	@grep -vE '$(GATES_UNANNOTATED)' $(GATES_DIR)/sdf.unannotated.txt > $(GATES_DIR)/sdf.unexpected.txt; \
+	@sed -n 's/^sdf: driver without loads \(.*\)$$/\1/p' $(GATES_DIR)/sdf.log > $(GATES_DIR)/sdf.no_loads.txt
+	@grep -vE '$(GATES_UNANNOTATED)' $(GATES_DIR)/sdf.unannotated.txt | awk 'NR == FNR { open[$$1] = 1; next } \
+	    !($$1 in open)' $(GATES_DIR)/sdf.no_loads.txt - > $(GATES_DIR)/sdf.unexpected.txt; \
 	if [ -s $(GATES_DIR)/sdf.unexpected.txt ] || ! grep -q 'unannotated drivers' $(GATES_DIR)/sdf.log; then \
 	    head -5 $(GATES_DIR)/sdf.unexpected.txt; \
 	    echo "gates: SDF FAILED, drivers without parasitics, see $(GATES_DIR)/sdf.unexpected.txt"; exit 1; \
 	fi
-	@echo "gates: $$(wc -l < $(GATES_DIR)/sdf.unannotated.txt) drivers without parasitics, all ports, pads or spare cells"
+	@echo "gates: $$(wc -l < $(GATES_DIR)/sdf.unannotated.txt) drivers without parasitics, all ports, pads, spare cells" \
+	    "or drivers without loads ($$(wc -l < $(GATES_DIR)/sdf.no_loads.txt))"
 	@test -s $@.new && mv $@.new $@
 	@echo "gates: $@ from $(GATES_SPEF)"
 
