@@ -197,6 +197,13 @@ or A_BIST_MEN with A_REN or A_BIST_REN, without a write) bit 37 of its A_DOUT is
 replaces the output. Data written through to A_DOUT is not affected, so a March that compared written-through data would
 not see the fault. ``+fault_macro=N`` chooses the macro by its ``MBIST_FAIL`` bit (default 7, S1).
 
+The checks of the table take the pins at the falling edge of ``clk`` to be those of the cycle, which holds only for pins
+without delays. They run on the RTL and on the synthesized and placed netlists, which are simulated without delays.
+The timed runs on the final netlist (section 6.1) leave them out with the plusarg ``+timed``, because there the clock
+tree puts the macro clocks 2 to 3.5 ns after the edge of ``clk`` and the pins follow later still, so a sample at the
+falling edge can mix two cycles. With ``+timed`` the probes still register and plant the fault, and the ``rst_n`` run
+asserts its reset at the fixed time that it uses without the probes.
+
 2 Runs
 ======
 
@@ -313,7 +320,8 @@ The bench covers the following only in part or not at all.
   that candidate never becomes the tentative decision (specification, section 3.2). The ``TIMEOUT`` compare of the
   host memory engine is never reached (first item above). Both are listed in the design review as V1 and V2.
 - The pin checks of section 1.7 were run on the synthesized netlist (``mbist_fault`` and ``rst_n``) and on the placed
-  netlist with scan (``mbist_fault``) in the four-state simulator, and passed. They were not run on the final netlist.
+  netlist with scan (``mbist_fault``) in the four-state simulator, and passed. The timed runs on the final netlist
+  leave them out.
 
 4 Running
 =========
@@ -374,7 +382,8 @@ corner. OpenSTA reads the final netlist with the slow-corner libraries (1.08 V, 
 functional constraints and the slow SPEF, and writes an SDF (``flow/write_sdf.tcl``). The constraints' derates and
 constants are taken off first, because the SDF carries plain slow-corner delays and one netlist runs functional and
 MBIST logic. The simulator annotates that SDF on the chip and times the macros at their pins. Timing checks report
-without changing any value.
+without changing any value. Both runs pass ``+timed``, and ``mbist_fault`` also ``+probes`` for its fault, so the pin
+checks of section 1.7 are not applied.
 
 A run passes when the bench ends with ``BENCH PASS`` as for the RTL and every delay path of the SDF was annotated. No
 timing check may fail after the first release of ``rst_n``, except on the first stage of a synchronizer or the second
@@ -391,6 +400,7 @@ The following is not checked in these runs.
 - The macros' conditional setup and hold checks on address, data and mask pins (1,112 a macro) are not applied,
   because the functional SRAM model has no specify block. The SRAM input timing rests on static timing.
 - The SDF gives the reset-to-Q arcs of the flip-flops 0 ns.
+- The pin checks of section 1.7 assume pins without delays and are left out (``+timed``).
 - Setup and hold of the scan data pins (SCD) are left out of the SDF of these runs. With ``scan_en`` at 0 the pin is
   unused, but the cell models check it whatever SCE holds, and chain links from another clock domain made them fail.
 

@@ -129,6 +129,7 @@ module pcmrx_tb;
     int    fault_macro  = -1;
     bit    macro_checks = 1'b0;
     bit    probes_on    = 1'b0;
+    bit    timed        = 1'b0;
     int    probe_count [2][MACROS];
 
     localparam string PROBE_KINDS [2] = '{"macro", "read clock gate"};
@@ -325,9 +326,13 @@ module pcmrx_tb;
         u_ring.idle(1);
         rst_n = 1'b1;
         u_ring.idle(3);
+        // With +timed the macro clocks rise 2 to 3.5 ns after the clk edge
+        // and their pins later still, so the pin checks, which sample at the
+        // falling edge, stay off. The probes still register and plant the
+        // fault.
         if (probes_on) begin
             check_probes();
-            macro_checks = 1'b1;
+            macro_checks = !timed;
         end
         alarm_known             = 1'b1;
         u_highway.check_unknown = 1'b1;
@@ -763,10 +768,10 @@ module pcmrx_tb;
         if (!ok)
             return;
 
-        // With the probes the reset cuts an H1 status write, which must then
-        // not take place. Without them it lands at a fixed time in timeslot
-        // 13. A command is shifted from the first edge.
-        if (probes_on) begin
+        // With the pin checks the reset cuts an H1 status write, which must
+        // then not take place. Without them it lands at a fixed time in
+        // timeslot 13. A command is shifted from the first edge.
+        if (macro_checks) begin
             cut_status_write(cut_call, status_before);
         end else begin
             u_highway.wait_bit(RESET_FRAME * FRAME_BITS + 13 * 8 + 4);
@@ -791,7 +796,7 @@ module pcmrx_tb;
         u_ring.transfer(word, ST_REFUSED, 1'b0, '0, '0, 1'b0, ticket);
         u_ring.check_read(REG_ALARM_MASK, '0);
         u_ring.check_read(REG_ID, CHIP_ID);
-        if (probes_on)
+        if (macro_checks)
             u_ring.check_memory(SPACE_H1, cut_call, 3, status_before, '1);
         u_ring.flush();
 
@@ -1557,6 +1562,7 @@ module pcmrx_tb;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         probes_on = $test$plusargs("probes");
+        timed     = $test$plusargs("timed");
         #(1.0);
         $display("NOTE run %s, clk period %0.3f ns", test_name, clk_period);
         case (test_name)
