@@ -202,6 +202,13 @@ $(GATES_SDF_RUN): $(GATES_SDF)
 # at any phase of its clock.
 GATES_SYNC_STAGES := \.stage1_q\$$|reset_sync\.stage2_q\$$
 
+# The clock tree puts the macro clocks 2 to 3.5 ns after the bench's clk
+# edge, and the macro pins later still, so the probes' pin checks, which
+# sample at the falling edge of clk, would judge a mix of two cycles. +timed
+# leaves them out. Only mbist_fault gets +probes, for its planted fault.
+GATES_PROBE_RUNS := mbist_fault
+GATES_ARGS        = +timed $(if $(filter $(TEST),$(GATES_PROBE_RUNS)),+probes)
+
 $(GATES_DIR)/files.f: tools/sim.mk $(GATES_NETLIST)
 	@mkdir -p $(GATES_DIR)
 	printf '%s\n' +define+FUNCTIONAL $(GATES_FILES) > $@
@@ -213,7 +220,7 @@ gates-run: $(GATES_DIR)/files.f $(GATES_SDF_RUN)
 	@start=$$(date +%s.%N); \
 	poppy sim -f $(GATES_DIR)/files.f --top $(BENCH_TOP) --cache $(GATES_DIR)/cache --threads $(GATES_THREADS) \
 	    -sdf max:$(BENCH_TOP).dut=$(GATES_SDF_RUN) -tchk_report $(GATES_DIR)/tchk.$(TEST).txt \
-	    +test=$(TEST) +period_ns=$(BENCH_PERIOD) +fault_macro=$(GATES_FAULT_MACRO) $(BENCH_ARGS) \
+	    +test=$(TEST) +period_ns=$(BENCH_PERIOD) +fault_macro=$(GATES_FAULT_MACRO) $(GATES_ARGS) \
 	    > $(GATES_DIR)/run.$(TEST).log 2>&1; \
 	code=$$?; \
 	seconds=$$(awk "BEGIN { printf \"%.0f\", $$(date +%s.%N) - $$start }"); \
