@@ -213,25 +213,25 @@ Register            Expected   On a fault
 ==================  =========  ============================================================================
 
 The testbench run ``test=mbist`` read these values, with 71,373 cycles from the start command to done, on the RTL
-and on the synthesized and final netlists in sign-off run S1. The memories then hold the last March background, and
+and on the synthesized and final netlists in sign-off run S2. The memories then hold the last March background, and
 enabling a call clears its words, so traffic can follow without a reset.
 
 8 Power
 =======
 
-Sign-off run S1 (``runs/signoff_first.rst``) measured the power and the static IR drop of the layout of run C at the
-typical corner, on the testbench's workload run (all 128 calls in traffic). These figures are from that run and are
-to be refreshed from the final sign-off run.
+Sign-off run S2 (``runs/signoff_second.rst``) measured the power and the static IR drop of layout run L6 at the
+typical corner, on the testbench's workload run (all 128 calls in traffic, ``clk`` at 8.334 ns). The table gives
+them with the limits.
 
 ==============================  ===========  ==================================================
-Figure                          S1           Limit
+Figure                          S2           Limit
 ==============================  ===========  ==================================================
-Core power at the workload      36.5 mW      none
-Static IR drop on ``VDD``       0.18%        1.6% at the workload (2% at 1.25 times its power)
-Static IR drop on ``VSS``       0.13%        1.6%
+Core power at the workload      39.5 mW      none
+Static IR drop on ``VDD``       0.23%        1.6% at the workload (2% at 1.25 times its power)
+Static IR drop on ``VSS``       0.15%        1.6%
 ==============================  ===========  ==================================================
 
-At 1.2 V the workload draws about 30 mA from ``VDD``. The drop was computed with the grid fed only at the six core
+At 1.2 V the workload draws about 33 mA from ``VDD``. The drop was computed with the grid fed only at the six core
 supply pads of each rail. The pads' own current and the power of the I/O supply, which charges the 10 pF board
 loads, were not measured.
 
@@ -280,44 +280,38 @@ Cell                      Protection
 10 Checks
 =========
 
-The table gives what was checked on the layout and its views, with the run that did it. Run S1 is the first whole
-sign-off run (``runs/signoff_first.rst``) on layout run C, run F the last layout of ``runs/layout_first.rst``, and
-run H1 the hand-off run of ``runs/handoff_first.rst``.
+The table gives what was checked on the layout and its views, with the run that did it. Run S2 is the whole
+sign-off run on a clean checkout of commit 273a855 (``runs/signoff_second.rst``), on layout run L6, and run H1 the
+hand-off run of ``runs/handoff_first.rst``.
 
 ==================================  ==========================================================  ======================
 Check                               Result                                                      Run
 ==================================  ==========================================================  ======================
-DRC of the filled, seal-ringed GDS  no violation of the main and density rules                  S1
-LVS                                 no violation                                                S1
-Antennas and routing rules          none                                                        S1, and the finish
-                                                                                                stage of H1's layout
-Static IR drop, power               0.18% on ``VDD``, 0.13% on ``VSS`` at 36.5 mW               S1
-Setup, slow corner                  -0.369 ns (func, mbist), -0.083 ns (shift)                  S1
-Hold, fast corner                   -0.041 ns                                                   S1; +0.007 ns on F
-Equivalence of the final netlist    proved, with ``scan_en`` at 0                               S1
-MBIST on the final netlist          all 14 macros pass in the testbench run ``test=mbist``      S1
+DRC of the filled, seal-ringed GDS  no violation of the main and density rules                  S2
+LVS                                 no violation                                                S2
+Antennas and routing rules          none                                                        S2
+Static IR drop, power               0.23% on ``VDD``, 0.15% on ``VSS`` at 39.5 mW               S2
+Setup, slow corner                  +0.208 ns (func, mbist), +11.96 ns (shift)                  S2
+Hold, fast corner                   +0.101 ns                                                   S2
+Slew, capacitance, fanout           no violation                                                S2
+Port budgets                        met against the clock at the pin                            S2
+Equivalence of the final netlist    proved, with ``scan_en`` at 0                               S2
+MBIST on the final netlist          all 14 macros pass in the testbench run ``test=mbist``      S2 (gatesim)
+Die                                 3367 x 2058 um, over the 3367 x 2054 um of RTL freeze       S2 (goal failed)
 Parasitics of sign-off              3 of 3 corners pass ``signoff run --only parasitics``       H1
-Timing in the model sessions        setup -0.887 ns (slow), hold -0.030 ns (typical) and        H1
-                                    -0.089 ns (fast), functional mode
-Scan chains traced on the database  7 chains of 904 to 905, no fork, break or inversion         H1
-Scan shift of ``pcmrx.v``           every chain shifts its length end to end, but the check     H1
-                                    fails its count: 6,394 flip-flops against 6,334 stages
 Pad tables                          64 bond pads, each on its port or rail, every supply pad    H1
                                     on the rail of its cell
 Read-back of the views              abstract, three timing models and both netlists read by     H1
                                     OpenROAD, with the same 37 signal ports
 ==================================  ==========================================================  ======================
 
-The model sessions time the layout of H1 with the layout tool's timer on sign-off's parasitics, so their figures
-show that this layout is not closed. They are not sign-off's figures. The count of the scan shift check includes the
-60 spare-cell flip-flops, which are in no chain, so the check fails on every netlist that holds the spare cells.
+The die of run S2 is one row taller than the outline of RTL freeze, which the floorplan keeps again since commit
+0709def; the pad positions of section 2 are those of the layout that ``make doc-pads`` last read.
 
 The following were not checked.
 
 - The timing models, the abstract and the netlists were compared with one another by their ports alone. Their
   timing and shapes were not compared with the layout or with sign-off's timing.
-- Sign-off was not run as a whole on the layout of H1, so its DRC, LVS, power and IR figures are those of S1.
-- The port budgets against the clock at the pin have not yet been judged on a layout (``signoff/pending``).
 - The kit's extra DRC rules and the stricter antenna deck were not run, and the antenna ratios of the pads' inputs
   were not checked.
 - ESD, latch-up, simultaneous switching of the outputs, the resistance of the pad ring and the power and drop of

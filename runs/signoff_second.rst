@@ -1,0 +1,60 @@
+..
+   ============================================================================
+   signoff_second.rst
+   Whole sign-off runs S2 and S3 from clean checkouts
+   ============================================================================
+
+=====================
+Whole Sign-Off Runs
+=====================
+
+1 Run S2
+========
+
+``make signoff`` ran on a clean checkout of commit 273a855: synthesis, the layout to the filled, seal-ringed GDS,
+``signoff run signoff/pcmrx.toml --record`` and the own checks. The layout was the same as layout run L6 (the final
+DEF had the same SHA-256). It took 72 minutes on 15 cores, with CI and a timed gate-level run beside it.
+
+The verdict was ``SIGNOFF FAIL`` with 28 checks passed, and one failed:
+
+.. code-block:: text
+
+   FAIL  goals        4 of 5 items passed, 0 s
+           fail die_area_um2: 6.9293e+06 (at most 6.9158e+06)
+   SIGNOFF FAIL pcmrx (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The cell area had grown by changes C2 and C3 of the specification (9.2) to 569,460 um2, and the floorplan derived the
+core from it again: 353 rows instead of the 352 of RTL freeze, so the die was 3367 x 2058 um against the 3367 x 2054 um
+that the specification fixed at freeze. The floorplan now keeps the frozen rows (commit 0709def), and the utilization
+takes the change.
+
+Every other check passed, among them the ones that failed in run S1. The table compares the two runs.
+
+============================  =====================================  =====================================
+Figure                        Run S1 (layout C, commit 424bf31)      Run S2 (layout L6, commit 273a855)
+============================  =====================================  =====================================
+Setup, worst mode and corner  -0.369 ns                              +0.208 ns (func and mbist, slow)
+Hold, worst mode and corner   -0.041 ns                              +0.101 ns (fast)
+Electrical                    3 pins over 300 fF                     28 of 28 items
+Port budgets (sdc)            failed                                 31 of 31 items
+Crossings                     failed                                 14 of 14 items
+Mutants                       24 of 30                               27 of 30, 18 of 20 in control
+Coverage                      99.5% lines, 99.2% branches            99.6% lines, 99.4% branches
+Power at the workload         36.5 mW                                39.5 mW
+Static IR drop                0.18%                                  0.23% (2.8 mV)
+Wire on TopMetal1 and 2       port nets counted                      0 um
+Die                           3367 x 2054 um                         3367 x 2058 um (goal failed)
+============================  =====================================  =====================================
+
+The own checks on the final netlist and layout: ``check-physical`` passed (utilization 55.55% of the larger core,
+decaps 5.5%, 60 spare groups, farthest point 177 um). The scan shift and reset checks did not run, because the
+``make signoff`` target of that commit named them by targets that did not exist; it was corrected in commit fbb8213.
+Both passed on the same netlist by hand: ``check-scan`` (6,430 flip-flops in 7 chains of 918 to 919, heads and tails on
+the rising edge, 4,733 cycles at 40 ns) and ``check-reset-netlist`` (``tdm_tx``, ``ring_sdo`` and ``alarm`` known for
+three frames after reset).
+
+2 Run S3
+========
+
+``make signoff`` on a clean checkout of commit d03e90e, with the frozen outline. See section 3 of the README for its
+verdict.

@@ -9,53 +9,66 @@ ring commands and registers are in `doc/interface.rst`.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows routed layout run F of `runs/layout_first.rst` (flow of commit 0fac95f): the pad ring, the five macro
-rows with their 60 um routing gaps, and the standard cells in the channels and strips.
+The picture shows the routed layout of sign-off run S2 (layout run L6, commit 273a855): the pad ring, the five macro
+rows with their 75 um routing gaps and the east column at the core edge, and the standard cells in the channels and
+strips.
 
 ## Targets and results
 
-The design is not signed off: run S1 ended with `SIGNOFF FAIL` (23 checks passed). The table gives each target of the specification with its measured figure and the run
-that gave it. Run S1 is the first whole sign-off run (`runs/signoff_first.rst`), on layout run C.
+The design is not signed off. The last whole sign-off run, S2 on a clean checkout of commit 273a855
+(`runs/signoff_second.rst`), ended with `SIGNOFF FAIL`: 28 checks passed, among them every timing, electrical,
+crossing, constraint, DRC, LVS, antenna, IR, power, equivalence, mutant and coverage check, and the die area goal
+failed, because the floorplan had derived one more row from the larger cell area of changes C2 and C3. The outline
+is frozen again since commit 0709def; run S3 on that outline is described in section 3 of `runs/signoff_second.rst`.
+The table gives each target of the specification with its measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slot cycles of the busiest unit (workload) | at most 117 | 80 (BMU) | S1, bench `test=workload` |
-| Calls decoded against the model (workload) | 128 | 128 | S1, bench `test=workload` |
+| Slot cycles of the busiest unit (workload) | at most 117 | 80 (BMU) | S2, bench `test=workload` |
+| Calls decoded against the model (workload) | 128 | 128 | S2, bench `test=workload` |
 | Logic cells at first synthesis (`LANES` = 2) | about 30,000 | 31,469 (28,142 at 1 lane, 35,609 at 3) | `runs/synth_first.rst` |
-| Logic cells at RTL freeze | at most 60,000 | 31,731 | synthesis of the frozen RTL (commit 3fc6ce6) |
-| Setup at placement, slow corner | at least -0.42 ns | +0.711 ns, TNS 0 | `runs/place_first.rst`, run P5 |
-| Setup, every mode, slow corner | 0 | -0.369 ns (func, mbist), -0.083 ns (shift) | S1 |
-| Hold, every mode, fast corner | 0 | -0.041 ns (S1); +0.007 ns on layout F | S1; layout F |
-| Slew, capacitance, fanout | no violation | 2 to 3 pins over 300 fF (S1); none on layout F | S1; layout F |
-| Port budgets against the pin | TDM 200/220 ns, ring 45/50 ns, scan 18 ns | given against the register arrival in S1; fixed in the constraints since | S1 |
-| Static IR drop at the workload's power | 1.6% | 0.18% on VDD, 0.13% on VSS, at 36.5 mW | S1 |
-| Starting utilization | 56% | 55.5% of 1,015,154 um2 of rows | `make check-physical`, layout F |
-| Core and die | short edge at least 1.92 mm | core 2643.84 x 1330.56 um, die 3367 x 2054 um | `flow/floorplan.tcl`, layout F |
-| Decap cells | at least 5% of the row area | 5.5% | `make check-physical`, layout F |
-| Spare-cell groups | about 2% of instances, within 200 um | 60 groups, 2.1%, farthest point 178 um | `make check-physical`, layout F |
-| DRC on the filled, seal-ringed GDS | no violation | none (main and density rules) | S1 |
-| LVS | no violation | none | S1 |
-| Antennas | no violation | none | S1 |
-| Signal routing layers | Metal1 to Metal5 | core signals on Metal1 to Metal5; 37 port nets on TopMetal2 at their bond pads | S1 |
-| Scan chains | 7, within 5% | 7 chains of 904 to 905, rising-edge heads and tails, shifted end to end | `make check-scan` |
-| MBIST | all 14 macros, simulated on the final netlist | 71,373 cycles, no fail, on the final netlist with the slow-corner SDF of the sign-off extraction, 5,120 BIST writes and reads in each macro; a planted read-data fault reported for its macro alone | N1 (`runs/final_netlist_tests.rst`), `make checks-final`; S1 gatesim |
-| Coverage | 90% of lines and branches | 99.6% and 99.4% (main bench alone 99.5% and 99.2%) | sign-off coverage of commit 937e9f7, run M4 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; main bench alone 24 of 30, 19 of 20 | sign-off mutants of commit 937e9f7, run M4 (`runs/mutants_tests.rst`) |
+| Logic cells | at most 60,000 | 32,001 | S2 (commit 273a855) |
+| Setup, every mode, slow corner | 0 | +0.208 ns (func and mbist), +11.96 ns (shift) | S2 |
+| Hold, every mode, fast corner | 0 | +0.101 ns | S2 |
+| Recovery and removal | 0 | met | S2 |
+| Slew, capacitance, fanout | no violation | none (28 of 28 items) | S2 |
+| Port budgets against the pin | TDM 200/220 ns, ring 45/50 ns, scan 18 ns | met (sdc 31 of 31) | S2 |
+| Static IR drop at the workload's power | 1.6% | 0.23% (2.8 mV) at 39.5 mW | S2 |
+| Starting utilization | 56% | 55.55% of 1,025,148 um2 of rows in run S2 (353 rows); 352 rows from commit 0709def on | S2, `make check-physical` |
+| Die | at most 6,915,818 um2 (3367 x 2054 um) | 3367 x 2058 um in S2 (failed); 3367 x 2054 um from commit 0709def on | S2; `flow/floorplan.tcl` |
+| Decap cells | at least 5% of the row area | 5.5% | S2, `make check-physical` |
+| Spare-cell groups | about 2% of instances, within 200 um | 60 groups, about 2%, farthest point 177 um | S2, `make check-physical` |
+| DRC on the filled, seal-ringed GDS | no violation | none (main and density rules) | S2 |
+| LVS | no violation | none | S2 |
+| Antennas | no violation | none | S2 |
+| Signal wire on TopMetal1 and TopMetal2 | 0 um | 0 um | S2 |
+| Global route | no overflow before detailed routing | 31,812 tracks over the adjusted capacity (3.0% of the die), open | layout run L6 (`runs/layout_closure.rst`) |
+| Scan chains | 7, within 5% | 7 chains of 918 to 919, rising-edge heads and tails, shifted end to end on the final netlist | `make check-scan` on the netlist of S2 |
+| Outputs after reset | no unknown control output | none on the final netlist | `make check-reset-netlist` on the netlist of S2 |
+| MBIST | all 14 macros, simulated on the final netlist | 71,373 cycles, no fail, 5,120 BIST writes and reads in each macro, on the final netlist of layout run L6 (the layout of S2) with the slow-corner SDF of the sign-off extraction; a planted read-data fault in S5 reported for S5 alone | `make gates-mbist` on the netlist of S2 (`doc/verification.rst` section 6); S2 gatesim |
+| Coverage | 90% of lines and branches | 99.6% and 99.4% | S2 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (main bench and its extra bench) | S2 |
 
 ## State
 
-RTL freeze is declared in `doc/spec.rst` section 9.1, at a standard-cell area of 563,407 um2 and the outline above.
+RTL freeze is declared in `doc/spec.rst` section 9.1. Three changes followed it, each with its reason in section 9.2:
+the Gray map of the trellis subsets (C1, from the review of the changes since the plan), the registered response of
+the register bank (C2) and a reset stage for each datapath unit (C3), both from sign-off timing reports.
 
-Closed: the specification, reference model and vectors, the RTL at `LANES` = 2, the testbench (eleven runs passing on
-the RTL and on the synthesized and final netlists in run S1; since run M4 an extra bench adds `mbist_fault` and checks
-at the SRAM pins, passing on the RTL), the mutant check outside a release, constraints of the three modes, synthesis,
-and the layout through the filled, seal-ringed GDS, with clean DRC, LVS, antenna, grid, IR drop and equivalence in run
-S1.
+Closed: the specification, reference model and vectors, the RTL, the testbench (eleven runs of the main bench, and an
+extra bench that adds `mbist_fault` and checks at the SRAM pins), constraints of the three modes, synthesis, and the
+layout through the filled, seal-ringed GDS. In run S2 every check but the die area passed. The flow's timing agrees
+with sign-off's within 8 ps in every mode and corner (`runs/timing_correlation.rst`).
 
-Open, each in `signoff/pending` with its figure: setup slack in band M (-0.37 to -0.40 ns), the shift-mode setup of
-the falling-edge flip-flops at the head of chain 6, the port budgets (fixed in the constraints, not yet judged on a
-layout), the crossing entries (added since, passing alone on the same layout) and the port nets on the top metal. At a
-release the mutant check counts only the main bench, which catches 24 of 30 (run M4), below the bar of 26.
+Open:
+
+- The die area of run S2 (3367 x 2058 um, one row over the outline of RTL freeze). The outline is frozen again, and
+  run S3 judges it.
+- The global route overflows its adjusted capacity before detailed routing (31,812 tracks in run L6), mostly in the
+  centre of channel E, where H0 and H1 face each other, and in the routing gaps. Four attempts are described in
+  `runs/layout_closure.rst`; removing it needs a change of the row plan.
+- At a release the mutant check counts only the main bench, which cannot see inside the SRAMs and catches fewer
+  mutants (24 of 30 in run M4 of `runs/mutants_tests.rst`, below the bar of 26).
 
 ## Building and testing
 
