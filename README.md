@@ -9,9 +9,9 @@ ring commands and registers are in `doc/interface.rst`.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed layout of sign-off run S2 (layout run L6, commit 273a855): the pad ring, the five macro
-rows with their 75 um routing gaps and the east column at the core edge, and the standard cells in the channels and
-strips.
+The picture shows the routed layout of commit d03e90e, on the frozen outline of 3367 x 2054 um (the layout of whole
+run S3): the pad ring, the five macro rows with their 75 um routing gaps and the east column at the core edge, and the
+standard cells in the channels and strips. Its flow timing was +0.041 ns setup and +0.102 ns hold in the worst scene.
 
 ## Targets and results
 
