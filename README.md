@@ -79,13 +79,16 @@ The test command, which `.ci/run` calls, is
 It runs the model's unit tests, sign-off on the sources (`lock`, `design`, `bench`, `coverage`, `mutants`), synthesis, the layout
 through global placement, the floorplan and scan target check, the scan shift and reset-output simulations,
 equivalence of the placed netlist with the RTL, and early sign-off of the placed design, and closes with a count of
-passed and failed steps. It took about 25 minutes on 15 cores.
+passed and failed steps. On a clean clone of commit 273a855 it passed all nine steps in 31 minutes on 15 cores,
+with a whole sign-off run beside it (21 minutes alone, on commit bbb8424, where the bench step failed).
 
 Other targets: `make synth`, `make place`, `make layout` (to the filled, seal-ringed GDS), `make handoff` (GDS, LEF,
 Liberty and SPEF at three corners, netlists, SDC of each mode, scan chains and checksums in `build/handoff/`,
 see `doc/integration.rst`), `make doc-pads`, `make bench`, `make bench-run TEST=workload`, `make checks`,
 `make model-test`, `make equiv`, `make checks-final` (timed MBIST runs, scan shift and reset outputs on the final
-netlist), `make signoff` (the whole sign-off). `build/` may be a link to a cache folder.
+netlist), `make signoff` (the whole sign-off: synthesis, layout and GDS as their inputs require, the sign-off command
+with `--record`, and the own checks of the final netlist and layout; 72 minutes in run S2). `build/` may be a link to
+a cache folder.
 
 ## Tools
 
