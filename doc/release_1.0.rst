@@ -26,7 +26,8 @@ Run    Commit    Verdict                          Failed
 =====  ========  ===============================  ===================================================================
 S2     273a855   ``SIGNOFF FAIL``, 28 passed      goals: the die was 3367 x 2058 um, one row over the outline of RTL
                                                   freeze
-S3     d03e90e   see ``runs/signoff_second.rst``  see ``runs/signoff_second.rst``
+S3     d03e90e   ``SIGNOFF FAIL``, 28 passed                       electrical: one net over 300 fF, its load pin (M0 ``A_DIN[7]``) at
+                                                  0.676 ns of slew against 0.595 ns
 =====  ========  ===============================  ===================================================================
 
 The release run with ``signoff run signoff/pcmrx.toml --release`` was not made. At a release the mutant check counts
@@ -80,7 +81,7 @@ each corner. The list gives each file with its SHA-256, as ``pcmrx.sha256`` hold
 5 Open items
 ============
 
-- Sign-off of the release layout: run S3 (``runs/signoff_second.rst``).
+- The electrical item of run S3 (``signoff/pending``), one net after the third ECO round.
 - The global route overflows its adjusted capacity before detailed routing, mostly where H0 and H1 face each other
   across channel E (``runs/layout_closure.rst``). Detailed routing ends with no violation.
 - The mutant check of a release run (section 2).

@@ -56,5 +56,29 @@ three frames after reset).
 2 Run S3
 ========
 
-``make signoff`` on a clean checkout of commit d03e90e, with the frozen outline. See section 3 of the README for its
-verdict.
+``make signoff`` ran on a clean checkout of commit d03e90e, with the outline of RTL freeze (352 rows, 3367 x 2054 um,
+56.10% starting utilization). The ECO kept its third round, at +0.041 ns setup and +0.102 ns hold on the flow's
+reading. The verdict was ``SIGNOFF FAIL`` with 28 checks passed (the die area goal among them, at 6,915,818 um2), and
+electrical failed:
+
+.. code-block:: text
+
+   FAIL  electrical   22 of 28 items passed, 932 s
+           fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_mem_m0.u_macro/A_DIN[7] 0.6759 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst max_cap38803/X 325.3 fF (at most 300)
+   PASS  slack        60 of 60 items passed, 953 s
+
+Both failures are one net, from a repair buffer to M0's data input 7, in every mode at the slow corner. The third
+ECO round rerouted it longer, and the ECO keeps the best of its rounds by timing alone, although the flow's final
+report shows the slew (0.68 ns against 0.60 ns). The fix is to weigh the limits in the choice of the round, or to end
+with a round that repairs the limits alone. Neither was made before this record, and the item stands in
+``signoff/pending``.
+
+The other figures of run S3: setup +0.042 ns and hold +0.102 ns in the worst mode and corner, power 38.1 mW at the
+workload, static IR drop 0.23%, mutants 27 of 30 (18 of 20 in control), coverage 99.6% of lines and 99.4% of
+branches, DRC, LVS and antennas clean. The own checks of ``make signoff`` on the final netlist and layout:
+``check-scan`` passed (6,430 flip-flops in 7 chains of 918 to 919, heads and tails on the rising edge) and
+``check-reset-netlist`` passed (``tdm_tx``, ``ring_sdo`` and ``alarm`` known for three frames after reset);
+``check-physical`` passed (starting utilization within one point of 56%, decaps at least 5%, spare groups within
+200 um). runs/signoff.csv holds the figures that run S3 recorded. The run took
+84 minutes.

@@ -15,11 +15,13 @@ standard cells in the channels and strips. Its flow timing was +0.041 ns setup a
 
 ## Targets and results
 
-The design is not signed off. The last whole sign-off run, S2 on a clean checkout of commit 273a855
-(`runs/signoff_second.rst`), ended with `SIGNOFF FAIL`: 28 checks passed, among them every timing, electrical,
-crossing, constraint, DRC, LVS, antenna, IR, power, equivalence, mutant and coverage check, and the die area goal
-failed, because the floorplan had derived one more row from the larger cell area of changes C2 and C3. The outline
-is frozen again since commit 0709def; run S3 on that outline is described in section 3 of `runs/signoff_second.rst`.
+The design is not signed off. The last whole sign-off run, S3 on a clean checkout of commit d03e90e with the outline of
+RTL freeze (`runs/signoff_second.rst`), ended with `SIGNOFF FAIL` with 28 checks passed: setup, hold and recovery passed in every mode and corner
+(60 of 60), with every crossing, constraint, LVS, antenna, IR, power, equivalence, gate-level, mutant and coverage
+check, and the electrical check failed on one net (a repair buffer driving 325 fF into a data input of M0, whose slew
+reached 0.676 ns against 0.595 ns). The run before it, S2 on commit 273a855, passed 28 checks and failed only the die
+area, one row over the outline of RTL freeze, which the floorplan has kept again since commit 0709def. Release 1.0
+(`doc/release_1.0.rst`) is the layout of commit d03e90e and is not signed off.
 The table gives each target of the specification with its measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
@@ -62,8 +64,8 @@ with sign-off's within 8 ps in every mode and corner (`runs/timing_correlation.r
 
 Open:
 
-- The die area of run S2 (3367 x 2058 um, one row over the outline of RTL freeze). The outline is frozen again, and
-  run S3 judges it.
+- The electrical check of run S3: one net over its capacitance and slew limits after the third ECO round's reroute,
+  which the ECO chose by timing alone (`signoff/pending`). The fix is to weigh the limits in that choice.
 - The global route overflows its adjusted capacity before detailed routing (31,812 tracks in run L6), mostly in the
   centre of channel E, where H0 and H1 face each other, and in the routing gaps. Four attempts are described in
   `runs/layout_closure.rst`; removing it needs a change of the row plan.
