@@ -30,14 +30,14 @@ The table gives each target of the specification with its measured figure and th
 | Calls decoded against the model (workload) | 128 | 128 | S2, bench `test=workload` |
 | Logic cells at first synthesis (`LANES` = 2) | about 30,000 | 31,469 (28,142 at 1 lane, 35,609 at 3) | `runs/synth_first.rst` |
 | Logic cells | at most 60,000 | 32,001 | S2 (commit 273a855) |
-| Setup, every mode, slow corner | 0 | +0.208 ns (func and mbist), +11.96 ns (shift) | S2 |
-| Hold, every mode, fast corner | 0 | +0.101 ns | S2 |
+| Setup, every mode, slow corner | 0 | +0.042 ns in S3 (+0.208 ns in S2) | S3, S2 |
+| Hold, every mode, fast corner | 0 | +0.102 ns in S3 (+0.101 ns in S2) | S3, S2 |
 | Recovery and removal | 0 | met | S2 |
-| Slew, capacitance, fanout | no violation | none (28 of 28 items) | S2 |
+| Slew, capacitance, fanout | no violation | one net over 300 fF and its load pin's slew limit in S3 (open); none in S2 | S3, S2 |
 | Port budgets against the pin | TDM 200/220 ns, ring 45/50 ns, scan 18 ns | met (sdc 31 of 31) | S2 |
-| Static IR drop at the workload's power | 1.6% | 0.23% (2.8 mV) at 39.5 mW | S2 |
-| Starting utilization | 56% | 55.55% of 1,025,148 um2 of rows in run S2 (353 rows); 352 rows from commit 0709def on | S2, `make check-physical` |
-| Die | at most 6,915,818 um2 (3367 x 2054 um) | 3367 x 2058 um in S2 (failed); 3367 x 2054 um from commit 0709def on | S2; `flow/floorplan.tcl` |
+| Static IR drop at the workload's power | 1.6% | 0.23% at 38.1 mW | S3 |
+| Starting utilization | 56% | 56.07% of 1,015,154 um2 of rows (352 rows) | S3, `make check-physical` |
+| Die | at most 6,915,818 um2 (3367 x 2054 um) | 3367 x 2054 um (3367 x 2058 um in S2, failed) | S3, S2 |
 | Decap cells | at least 5% of the row area | 5.5% | S2, `make check-physical` |
 | Spare-cell groups | about 2% of instances, within 200 um | 60 groups, about 2%, farthest point 177 um | S2, `make check-physical` |
 | DRC on the filled, seal-ringed GDS | no violation | none (main and density rules) | S2 |
