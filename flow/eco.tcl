@@ -5,6 +5,7 @@
 
 set block [ord::get_db_block]
 source flow/macro_clock.tcl
+source flow/limits.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
@@ -78,6 +79,7 @@ foreach hook $::env(STAGE_HOOKS) {
 }
 puts "eco: before the repair"
 report_scenes
+report_limits
 
 # Cells that the repair leaves alone are locked while the new and resized
 # ones are legalized, so that only their nets are routed again.
@@ -101,19 +103,35 @@ proc legalize_changed {block before} {
 set before [placement_state $block]
 global_route -start_incremental
 
-# The SRAM clock taps, chosen on estimated wires, are chosen again on the
-# extracted tree.
-hang_macro_clocks $block $macro_clock_gate $macro_clock_advance $macro_clock_tolerance $cts_cluster_size routed
-report_macro_clocks retapped
+# A timing round retaps the SRAM clocks on the extracted tree and repairs
+# limits, setup and hold. A limits round (ECO_SCOPE=limits) repairs slew,
+# capacitance and fanout alone, for the nets that an earlier round's
+# rerouting lengthened, and leaves every other cell where it is.
+set eco_scope [expr {[info exists ::env(ECO_SCOPE)] ? $::env(ECO_SCOPE) : "timing"}]
+if {$eco_scope ni {timing limits}} {
+    error "eco: unknown ECO_SCOPE $eco_scope"
+}
+puts "eco: $eco_scope round"
+if {$eco_scope eq "timing"} {
+    # The SRAM clock taps, chosen on estimated wires, are chosen again on
+    # the extracted tree.
+    hang_macro_clocks $block $macro_clock_gate $macro_clock_advance $macro_clock_tolerance $cts_cluster_size routed
+    report_macro_clocks retapped
+}
 
 repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin {*}$repair_design_options
-if {[worst_slack -max] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+if {$eco_scope eq "limits"} {
+    puts "eco: [buffer_slew_loads $limit_buffer_cell] slew loads buffered at the pin"
 }
-repair_timing -hold -hold_margin $hold_margin
+if {$eco_scope eq "timing"} {
+    if {[worst_slack -max] < $eco_setup_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    repair_timing -hold -hold_margin $hold_margin
+}
 legalize_changed $block $before
 global_connect
-puts "eco: [reroute_changed $block $before] nets routed again after the timing repair"
+puts "eco: [reroute_changed $block $before] nets routed again after the repair"
 global_route -end_incremental
 detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
 
