@@ -47,7 +47,7 @@ PNR_ROUTE_INPUTS     := $(PNR_DIR)/5_cts.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PN
                         flow/supply_check.tcl
 PNR_ECO_INPUTS       := $(PNR_DIR)/6_route.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_ECO_STEPS) \
                         flow/supply_check.tcl flow/extract.tcl flow/macro_clock.tcl flow/eco_timing.tcl \
-                        flow/antenna.tcl
+                        flow/antenna.tcl flow/limits.tcl tools/pnr.mk
 PNR_FINISH_INPUTS    := $(PNR_DIR)/7_eco.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_FINISH_STEPS) \
                         flow/supply_check.tcl
 
@@ -68,7 +68,7 @@ PNR_HOOKS          += $(if $(PNR_ANTENNA_HOLD),tools/pnr_antenna_hold.tcl)
 export PNR_ANTENNA_REPAIR
 
 # Lines of the logs worth seeing, and warnings of SDC lines that match nothing
-PNR_KEY_LINES := ^(floorplan|pads|macros|scan|supply|place|check|cts|clock|route|eco|finish):|^antenna: [0-9]|^worst slack|^tns|^Design area|^(Metal[1-5]|Total) +[0-9]|GRT-9011|DRT-0199
+PNR_KEY_LINES := ^(floorplan|pads|macros|scan|supply|place|check|cts|clock|route|eco|finish):|^antenna: [0-9]|^worst slack|^tns|^Design area|^(Metal[1-5]|Total) +[0-9]|GRT-9011|DRT-0199|^limits: (total|over)
 PNR_SDC_MISS  := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 
 .PHONY: floorplan place cts route eco finish layout handoff pnr-check pnr-clean FORCE
@@ -128,12 +128,13 @@ define pnr_extract
 endef
 
 # $(1) stage, $(2) step scripts, $(3) database read, empty for the netlist,
-# $(4) timing corners, empty for the slow corner alone, $(5) parasitics
+# $(4) timing corners, empty for the slow corner alone, $(5) parasitics,
+# $(6) further settings of the stage's environment
 define pnr_stage
 	@echo "pnr: stage $(1) with $(PNR_THREADS) threads"
 	@start=$$(date +%s); \
 	STAGE_INPUT="$(3)" STAGE_SCRIPTS="$(2)" STAGE_OUTPUT=$(PNR_DIR)/$(1) STAGE_CORNERS="$(4)" \
-	STAGE_HOOKS="$(if $(4),$(PNR_HOOKS))" STAGE_SPEF="$(5)" \
+	STAGE_HOOKS="$(if $(4),$(PNR_HOOKS))" STAGE_SPEF="$(5)" $(6) \
 	    $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) flow/run_stage.tcl \
 	    > $(PNR_DIR)/$(1).log 2>&1; \
 	status=$$?; \
@@ -171,14 +172,36 @@ $(PNR_DIR)/6_route.odb: $(PNR_DIR)/6_route.key | $(PNR_DIR)/5_cts.odb
 	$(call pnr_stage,6_route,$(PNR_ROUTE_STEPS),$(PNR_DIR)/5_cts.odb,$(PNR_CORNERS))
 
 # The ECO times the routed design on OpenROAD's extraction of its DEF, in
-# three rounds: each catches what the rerouting of the one before moved. The
-# rerouting can also cost more than a round gains, so the round whose routed
-# result times best (hold met first, then setup) is kept. A round's result is
-# timed at the start of the next one, the last one's by a session of its own.
-PNR_ECO_PICK = awk '{ \
+# three timing rounds: each catches what the rerouting of the one before
+# moved. The rerouting can also cost more than a round gains, or lengthen a
+# net past its slew or capacitance limit, so each round's routed result is
+# timed and its limit violators counted (at the start of the next round, the
+# last one's by a session of its own). The round of the three that times
+# best (hold met first, then setup) goes through a fourth round that repairs
+# the limits alone, and the better of the two is kept: fewest failed classes
+# (setup, hold, limits) first, then hold met, then fewest limit violators,
+# then the better setup (or hold, if missed).
+PNR_ECO_PICK_TIMING = awk '{ \
 	    if (best == "" || ($$3 >= 0) > (hold >= 0) || (($$3 >= 0) == (hold >= 0) && \
 	        ((hold >= 0 && $$2 > setup) || (hold < 0 && $$3 > hold)))) { best = $$1; setup = $$2; hold = $$3 } } \
 	    END { print best }'
+PNR_ECO_PICK = awk '{ \
+	    fails = ($$2 < 0) + ($$3 < 0) + ($$4 > 0); \
+	    if (best == "" || fails < bfails || (fails == bfails && (($$3 >= 0) > (hold >= 0) || \
+	        (($$3 >= 0) == (hold >= 0) && ($$4 < limits || ($$4 == limits && \
+	        ((hold >= 0 && $$2 > setup) || (hold < 0 && $$3 > hold)))))))) { \
+	        best = $$1; setup = $$2; hold = $$3; limits = $$4; bfails = fails } } \
+	    END { print best }'
+
+# $(1) round, $(2) its timed log, $(3) the line after which its timing stands
+define pnr_eco_round_line
+	    lines=$$(awk -v start='$(3)' '$$0 ~ start {on = 1} on && /^scene:/ {print}' $(2)); \
+	    worst=$$(echo "$$lines" | $(PNR_WORST)); \
+	    limits=$$(awk -v start='$(3)' '$$0 ~ start {on = 1} on && /^limits: total / {print $$3}' $(2)); \
+	    test -n "$$worst" || { echo "pnr: ECO round $(1) has no scene timing"; exit 1; }; \
+	    test -n "$$limits" || { echo "pnr: ECO round $(1) has no limit count"; exit 1; }; \
+	    echo "$(1) $$worst $$limits"
+endef
 
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.key | $(PNR_DIR)/6_route.odb
 	$(call pnr_extract,6_route)
@@ -189,20 +212,27 @@ $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.key | $(PNR_DIR)/6_route.odb
 	$(call pnr_stage,7_eco_3,$(PNR_ECO_STEPS),$(PNR_DIR)/7_eco_2.odb,$(PNR_CORNERS),$(PNR_DIR)/7_eco_2.spef)
 	$(call pnr_extract,7_eco_3)
 	$(call pnr_stage,7_eco_timing,flow/eco_timing.tcl,$(PNR_DIR)/7_eco_3.odb,$(PNR_CORNERS),$(PNR_DIR)/7_eco_3.spef)
-	@for round in 1 2 3; do \
-	    if [ $$round -lt 3 ]; then \
-	        log=$(PNR_DIR)/7_eco_$$((round + 1)).log; \
-	        lines=$$(awk '/^eco: before the repair/ {on = 1} on && /^scene:/ {print}' $$log); \
-	    else \
-	        lines=$$(grep '^scene:' $(PNR_DIR)/7_eco_timing.log); \
-	    fi; \
-	    worst=$$(echo "$$lines" | $(PNR_WORST)); \
-	    test -n "$$worst" || { echo "pnr: ECO round $$round has no scene timing"; exit 1; }; \
-	    echo "$$round $$worst"; \
-	done > $(PNR_DIR)/7_eco_rounds.txt
-	@choice=$$($(PNR_ECO_PICK) $(PNR_DIR)/7_eco_rounds.txt); \
-	while read round setup hold; do echo "pnr: ECO round $$round setup $$setup ns, hold $$hold ns"; done \
-	    < $(PNR_DIR)/7_eco_rounds.txt; \
+	@{ \
+	$(call pnr_eco_round_line,1,$(PNR_DIR)/7_eco_2.log,^eco: before the repair); \
+	$(call pnr_eco_round_line,2,$(PNR_DIR)/7_eco_3.log,^eco: before the repair); \
+	$(call pnr_eco_round_line,3,$(PNR_DIR)/7_eco_timing.log,.); \
+	} > $(PNR_DIR)/7_eco_rounds.txt
+	@choice=$$($(PNR_ECO_PICK_TIMING) $(PNR_DIR)/7_eco_rounds.txt); \
+	echo "pnr: ECO round $$choice goes through the limits round"; \
+	for suffix in odb def spef slow.spef typ.spef fast.spef; do \
+	    cp $(PNR_DIR)/7_eco_$$choice.$$suffix $(PNR_DIR)/7_eco_best.$$suffix; \
+	done
+	$(call pnr_stage,7_eco_4,$(PNR_ECO_STEPS),$(PNR_DIR)/7_eco_best.odb,$(PNR_CORNERS),$(PNR_DIR)/7_eco_best.spef,ECO_SCOPE=limits)
+	$(call pnr_extract,7_eco_4)
+	$(call pnr_stage,7_eco_timing_4,flow/eco_timing.tcl,$(PNR_DIR)/7_eco_4.odb,$(PNR_CORNERS),$(PNR_DIR)/7_eco_4.spef)
+	@{ \
+	$(call pnr_eco_round_line,4,$(PNR_DIR)/7_eco_timing_4.log,.); \
+	} >> $(PNR_DIR)/7_eco_rounds.txt
+	@best=$$(head -3 $(PNR_DIR)/7_eco_rounds.txt | $(PNR_ECO_PICK_TIMING)); \
+	choice=$$({ grep "^$$best " $(PNR_DIR)/7_eco_rounds.txt; tail -1 $(PNR_DIR)/7_eco_rounds.txt; } | $(PNR_ECO_PICK)); \
+	while read round setup hold limits; do \
+	    echo "pnr: ECO round $$round setup $$setup ns, hold $$hold ns, $$limits limit violators"; \
+	done < $(PNR_DIR)/7_eco_rounds.txt; \
 	echo "pnr: ECO round $$choice kept"; \
 	for suffix in odb def log; do cp $(PNR_DIR)/7_eco_$$choice.$$suffix $(PNR_DIR)/7_eco.$$suffix; done
 
