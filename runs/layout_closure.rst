@@ -44,6 +44,8 @@ K2     L5, wires cut at 500 um by the repairs,    not read  failed    stopped   
        nets of ports under case analysis too
 L6     L5 on the netlist of commit 9f56fb6,       +0.485    +0.079    -0.908    +0.207    +0.101      31,812
        nets of ports under case analysis too
+L7     L6 on the frozen outline (layout of run    -0.691    -0.109    -0.674    +0.053    +0.102      33,353
+       S3), a limits round after the ECO
 =====  =========================================  ========  ========  ========  ========  ==========  ===========
 
 In run J the global route failed, and the router named the place: 1,133 nets must cross the edge of the centre of
@@ -146,4 +148,47 @@ Global route overflow       22,399 tracks     31,812 tracks
 The global route of run L6 still overflowed its adjusted capacity, so detailed routing did not start from a route
 without overflow. The detailed route ended with no violation, and the ECO's first round brought setup from -0.908 ns
 after detailed routing to +0.207 ns.
+
+6 Limits round in run L7
+========================
+
+Run S3 (``runs/signoff_second.rst``) failed the electrical check on two pins at the slow corner of every mode, after
+the third ECO round, which the ECO had kept for its timing alone:
+
+.. code-block:: text
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_mem_m0.u_macro/A_DIN[7] 0.6759 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst max_cap38803/X 325.3 fF (at most 300)
+
+The ECO now counts the slew, capacitance and fanout violators of every scene after each round (``flow/limits.tcl``;
+on the layout of S3 it named the same two pins as sign-off). The counts showed that every round's rerouting leaves a
+few, and that the slew at M0 ``A_DIN[7]`` stayed in all three rounds: the NAND gate that drives the pin takes a 1.05 ns
+input slew from a buffer with 200 fF of wire, so the design repair, which mends a net at its driver, could not bring
+the pin under its limit, and said so. The best timing round now goes through a fourth round that repairs the limits
+alone (``ECO_SCOPE=limits``): the design repair, and a buffer beside each input pin whose slew it left over. The
+better of the two is kept, fewest failed classes (setup, hold, limits) first.
+
+.. code-block:: text
+
+   pnr: ECO round 1 setup -0.040 ns, hold -0.111 ns, 6 limit violators
+   pnr: ECO round 2 setup -0.137 ns, hold 0.045 ns, 21 limit violators
+   pnr: ECO round 3 setup 0.041 ns, hold 0.102 ns, 6 limit violators
+   pnr: ECO round 4 setup 0.053 ns, hold 0.102 ns, 0 limit violators
+   pnr: ECO round 4 kept
+
+The limits round on round 3 placed one buffer (``limit_buf40070``, ``sg13g2_buf_2``, 2 um outside the M0 pin edge),
+while the design repair resized four cells and buffered the capacitance net, and 25 nets were routed again. ``signoff
+run --only slack,electrical`` on run L7 then passed slack (60 of 60, setup +0.0527 ns, hold +0.1015 ns) and electrical
+(28 of 28 items); its only failure was the pending row of the electrical item, which was then removed.
+
+=========================  ================  ================
+Figure                     Run S3            Run L7
+=========================  ================  ================
+Setup, worst scene         +0.041 ns         +0.053 ns
+Hold, worst scene          +0.102 ns         +0.102 ns
+Slew and capacitance       2 pins over       none
+Global route overflow      33,353 tracks     33,353 tracks
+=========================  ================  ================
+
+Run L7 reran only the ECO and later stages on a copy of the build of S3, so its global route is that of S3.
 

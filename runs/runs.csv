@@ -22,3 +22,4 @@ closure_a2,2026-12-21,5878eb5,finish,-0.553,-2.099,0.137,22399 tracks,0,,,nine s
 closure_l5,2026-12-21,40f7042,finish,-0.156,,0.080,as L4,0,,,registered register-bank response; best of three ECO rounds; sign-off recovery -0.152 and 7 slew pins; see layout_closure.rst
 closure_l6,2026-12-21,bbb8424,finish,0.207,0.000,0.101,31812 tracks,0,,,reset stage for each datapath unit; nets of ports under case analysis repaired; sign-off slack and electrical pass; see layout_closure.rst
 closure_e,2026-12-21,2098b70,finish,-0.398,,0.021,31253 tracks,0,,,gaps of 75 um; setup margin 0.4 ns and pin swaps before routing; see layout_closure.rst
+closure_l7,2026-12-21,cf2073e,finish,0.053,0.000,0.102,33353 tracks,0,,,layout of S3 with a limits round after the ECO; sign-off slack and electrical pass; see layout_closure.rst
