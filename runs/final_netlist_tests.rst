@@ -134,3 +134,24 @@ Run                   Result      Time     Figures
 The two dangling clock leaf buffers are a finding of the layout: they cost two cells and their input load, and the
 tree step should remove a buffer whose loads the SRAM taps took. That was not done.
 
+
+6 Run N3 on the layout of run L7
+================================
+
+``make gates-mbist`` was run on the final netlist of layout run L7 (commit cf2073e, the layout of the limits round),
+with the SDF written from that layout's sign-off parasitics. The final DEF and netlist of the clean checkout of
+whole sign-off run S4 have the same SHA-256 as those of L7, so the result holds for S4 too. Both runs passed.
+
+====================  ==========  =======  =========================================================================
+Run                   Result      Time     Figures
+====================  ==========  =======  =========================================================================
+``mbist``             pass        1264 s   71,373 cycles, 5,120 BIST writes and reads in each of the 14 macros, no
+                                           timing check failure after reset but 35 on synchronizer first stages
+``mbist_fault`` (S5)  pass        551 s    only S5's fail bit set, 71,373 cycles for each start, 10,240 BIST writes
+                                           and reads in each macro
+====================  ==========  =======  =========================================================================
+
+The SDF step named 11 clock leaf buffers without loads in this layout (two in run N2). Each ECO round chooses the
+SRAM clock taps again, and a leaf buffer whose only loads moved to a tap is left in place. They cost eleven cells
+and their input load on the tree, and the timing of every sign-off mode passes with them. Removing them was not done.
+The runs took longer than N2 because a whole sign-off run shared the machine.
