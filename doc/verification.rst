@@ -312,9 +312,9 @@ The bench covers the following only in part or not at all.
   zero arm of the lane's history select, whose index is at most 56. These lines stay uncovered, and sign-off's coverage
   check passes without an exclusion (99.6% of lines and 99.4% of branches in run M4 of ``runs/mutants_tests.rst``,
   99.5% and 99.2% by the main bench alone).
-- At a release sign-off counts only the main bench, which has no probes. The five mutants that only the probes catch
-  (section 1.7 and ``runs/mutants_tests.rst``) change nothing at the ports, so a release run would count them as
-  survivors and miss the bar of 26 of 30.
+- At a release sign-off counts only the main bench, which has no probes. Alone it caught 22 of 30 mutants over all
+  modules and 18 of 20 in control logic (run M5 of ``runs/mutants_tests.rst``), and none of its eight survivors over
+  all modules changes a port (one of them is unreachable), so a release run misses the bar of 26 of 30.
 - Two mutants of the sign-off draw survive in run M4 (29 of 30 caught over all modules, 19 of 20 in control logic), and
   no test can catch them. The error sign of the BMU's far candidate of an odd index never reaches the error, because
   that candidate never becomes the tentative decision (specification, section 3.2). The ``TIMEOUT`` compare of the

@@ -98,3 +98,67 @@ In run M4 the main bench alone reached 99.5% of lines and 99.2% of branches. The
 mutants but not at a release, so a release run would judge 24 of 30 mutants over all modules and miss the bar. The five
 mutants that only the probes catch change nothing at the ports. The main bench takes 42 s, above the 40 s that sign-off
 asks for, which slows gatesim and the mutant check. Gatesim was not part of these runs. The RTL was not changed.
+
+=========================================
+Main Bench Alone at the Ports (M5)
+=========================================
+
+6 Run
+=====
+
+Run M5 is ``signoff run --only mutants -j 6`` on commit ``cf2073e`` with a copy of ``signoff/pcmrx.toml`` that leaves
+out the extra bench, so that it counts what a release counts. It caught 22 of 30 mutants over all modules and 18 of
+20 in control logic. Change C3 of the specification (a reset stage for each datapath unit) brought two new survivors
+since M4 (14 and 21), and one more survives in control logic (108).
+
+7 Survivors at the Ports
+========================
+
+Each survivor of the run on ``cf2073e`` was traced through the RTL against the specification, to find a port sequence
+that shows it. None was found. The table gives the reason for each.
+
+==========  ==================================================================================================
+Survivor    What it changes, and why no port shows it
+==========  ==================================================================================================
+0           The H0 macro is clocked in every cycle of an MBIST run, with A_MEN and A_BIST_MEN low in the
+            extra cycles, so the macro does nothing on those edges.
+3           March reads become write-through cycles and the comparator follows the writes. A fault-free macro
+            returns the expected word, and no port can plant a fault in a macro.
+5           Unreachable (specification, section 3.2; design review V1).
+10          The S2 read register loads in every cycle. Every user takes its data in cycle ``x + 2`` of its read
+            (specification, section 4.2), the traceback reads in even cycles and the ACS writes in odd cycles, so
+            the extra loads never meet a use.
+14          The register bank's hold lags ``core_srst`` by the datapath synchronizer and stage, three cycles
+            after the write that clears it and one cycle after ``rst_n`` is released. The next command has to
+            be shifted in behind the write, which takes several hundred ``clk`` cycles, so no command can
+            sample ``STATUS`` bit 2 or be refused in that window.
+16          The traceback reads survivor words in slots without a symbol. The reads fall in even cycles, which
+            no other unit uses on S0 to S5, and their data is never taken.
+20          The lost reset acts only on the address bits of the H1 write stage, which the mutant netlist keeps in
+            a register of their own. The enable and write bits still reset, so the macro takes no access and only
+            its idle address pins differ after a reset.
+21          In test mode the egress reader keeps its state through ``rst_n``. A stale FIFO write after the release
+            is refused, because the write side reads full until the far side's alive flag has crossed, and every
+            other register of the reader is rewritten in each slot before it is used.
+108         ``best_state`` also loads in cycle 23 of slots without a symbol. The traceback takes it only at the
+            start of a symbol slot, and the ACS held that same token in the slot before.
+110         Unreachable (interface description, section 3.3; design review V2).
+==========  ==================================================================================================
+
+8 Port-Level Reset Check
+========================
+
+A check was written for the ``rst_n`` run that places its first reset in the cycle of an H1 status write (cycle 79
+of slot 1 of timeslot 12 in frame 2, the write of call 48) and requires H1 word 3 of that call to read the same
+through the ring as in the frame before. It failed, as it should, with the reset one cycle later, where the write
+goes through, and it passed with mutant 20 on, so it caught none of the survivors. It was not added to the bench: its
+placement of the reset rests on a delay from ``tdm_bclk`` to the slot start that was measured in simulation and is not
+stated in the specification, and it was run on the synthesized netlist only (four starts, all passed), not on the
+final one.
+
+9 Result
+========
+
+The main bench alone misses the release bar of 26 of 30 by four mutants, and none of its survivors shows at the chip's
+ports. A release run of ``signoff/pcmrx.toml`` therefore fails the mutant check. With the extra bench, which binds
+probes into the SRAM and clock gate cells, the normal run passes it (27 of 30 in S3). The RTL was not changed.
