@@ -23,3 +23,6 @@ closure_l5,2026-12-21,40f7042,finish,-0.156,,0.080,as L4,0,,,registered register
 closure_l6,2026-12-21,bbb8424,finish,0.207,0.000,0.101,31812 tracks,0,,,reset stage for each datapath unit; nets of ports under case analysis repaired; sign-off slack and electrical pass; see layout_closure.rst
 closure_e,2026-12-21,2098b70,finish,-0.398,,0.021,31253 tracks,0,,,gaps of 75 um; setup margin 0.4 ns and pin swaps before routing; see layout_closure.rst
 closure_l7,2026-12-21,cf2073e,finish,0.053,0.000,0.102,33353 tracks,0,,,layout of S3 with a limits round after the ECO; sign-off slack and electrical pass; see layout_closure.rst
+signoff_s2,2026-12-21,273a855,signoff,0.208,0.000,0.101,,0,32001,,whole sign-off from a clean checkout; SIGNOFF FAIL on the die area goal alone; see signoff_second.rst
+signoff_s3,2026-12-21,d03e90e,signoff,0.042,0.000,0.102,,0,,,whole sign-off on the frozen outline; SIGNOFF FAIL on two pins of the electrical check; see signoff_second.rst
+signoff_s4,2026-12-21,1f46faf,signoff,0.053,0.000,0.102,,0,32001,792325,whole sign-off with the limits round; SIGNOFF PASS with 29 checks; see signoff_second.rst

@@ -1,7 +1,7 @@
 ..
    ============================================================================
    signoff_second.rst
-   Whole sign-off runs S2 and S3 from clean checkouts
+   Whole sign-off runs S2 to S4 from clean checkouts
    ============================================================================
 
 =====================
@@ -68,11 +68,10 @@ electrical failed:
            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst max_cap38803/X 325.3 fF (at most 300)
    PASS  slack        60 of 60 items passed, 953 s
 
-Both failures are one net, from a repair buffer to M0's data input 7, in every mode at the slow corner. The third
-ECO round rerouted it longer, and the ECO keeps the best of its rounds by timing alone, although the flow's final
-report shows the slew (0.68 ns against 0.60 ns). The fix is to weigh the limits in the choice of the round, or to end
-with a round that repairs the limits alone. Neither was made before this record, and the item stands in
-``signoff/pending``.
+Both failures are at the slow corner of every mode, on two nets that the ECO left: a repair buffer with a long
+wire, and the net into M0's data input 7, whose slew comes from its driver's slow input (``runs/layout_closure.rst``,
+section 6). The ECO kept its best round by timing alone, although the flow's final report shows both pins. The item
+stood in ``signoff/pending`` until run S4.
 
 The other figures of run S3: setup +0.042 ns and hold +0.102 ns in the worst mode and corner, power 38.1 mW at the
 workload, static IR drop 0.23%, mutants 27 of 30 (18 of 20 in control), coverage 99.6% of lines and 99.4% of
@@ -82,3 +81,47 @@ branches, DRC, LVS and antennas clean. The own checks of ``make signoff`` on the
 ``check-physical`` passed (starting utilization within one point of 56%, decaps at least 5%, spare groups within
 200 um). runs/signoff.csv holds the figures that run S3 recorded. The run took
 84 minutes.
+
+3 Run S4
+========
+
+``make signoff`` ran on a clean checkout of commit 1f46faf: the flow of run S3 with the limits round after the ECO
+(``runs/layout_closure.rst``, section 6) and an empty pending list. The ECO kept its fourth round, the limits round on
+the third, at +0.053 ns setup, +0.102 ns hold and no limit violator on the flow's reading. The final DEF and netlist
+have the same SHA-256 as those of layout run L7. The run took 85 minutes on 15 cores, with a timed gate-level run
+beside it for its first half.
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 1076 s
+   PASS  slack        60 of 60 items passed, 1106 s
+   PASS  mutants      2 of 2 items passed, 2523 s
+   PASS  drc          3 of 3 items passed, 2648 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS pcmrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   check-scan: PASS, 6430 flops in 7 chains of 918 to 919, heads and tails on the rising edge, 4733 cycles at 40 ns
+   check-reset: PASS netlist, tdm_tx, ring_sdo and alarm known for 3 frames after reset (375000 ns)
+   physical: utilization  PASS  56.07%: 569209 um2 of synthesized cells over 1015154 um2 of rows, target 56% within 1 point
+   physical: decap        PASS  5.50%: 6203 cells, 55094 um2 of 1001810 um2 of rows, at least 5%
+   physical: spare_reach  PASS  farthest core point 179 um from a group, at (2218, 1278), of 13896 points on a 10 um grid
+
+The table gives the figures of S4 beside those of S3.
+
+============================  =====================================  =====================================
+Figure                        Run S3 (commit d03e90e)                Run S4 (commit 1f46faf)
+============================  =====================================  =====================================
+Verdict                       SIGNOFF FAIL, 28 passed                SIGNOFF PASS, 29 passed
+Setup, worst mode and corner  +0.042 ns                              +0.053 ns (func and mbist, slow)
+Hold, worst mode and corner   +0.102 ns                              +0.102 ns (fast)
+Electrical                    22 of 28 items                         28 of 28 items
+Mutants                       27 of 30, 18 of 20 in control          27 of 30, 18 of 20 in control
+Coverage                      99.6% lines, 99.4% branches            99.6% lines, 99.4% branches
+Power at the workload         38.1 mW                                38.1 mW
+Static IR drop                0.23%                                  0.23% (2.7 mV)
+Wire on TopMetal1 and 2       0 um                                   0 um
+Die                           3367 x 2054 um                         3367 x 2054 um
+============================  =====================================  =====================================
+
+runs/signoff.csv holds the figures that S4 recorded. Two notes of the run bear on a release: the main bench's eleven
+runs took 58 s in all, above the 40 s that sign-off asks for, and line coverage by the main bench alone was 99.5%.
+
