@@ -9,47 +9,45 @@ ring commands and registers are in `doc/interface.rst`.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed layout of commit d03e90e, on the frozen outline of 3367 x 2054 um (the layout of whole
-run S3): the pad ring, the five macro rows with their 75 um routing gaps and the east column at the core edge, and the
-standard cells in the channels and strips. Its flow timing was +0.041 ns setup and +0.102 ns hold in the worst scene.
+The picture shows the routed layout of commit 1f46faf, signed off in whole sign-off run S4, on the frozen outline of
+3367 x 2054 um: the pad ring, the five macro rows with their 75 um routing gaps and the east column at the core edge,
+and the standard cells in the channels and strips.
 
 ## Targets and results
 
-The design is not signed off. The last whole sign-off run, S3 on a clean checkout of commit d03e90e with the outline of
-RTL freeze (`runs/signoff_second.rst`), ended with `SIGNOFF FAIL` with 28 checks passed: setup, hold and recovery passed in every mode and corner
-(60 of 60), with every crossing, constraint, LVS, antenna, IR, power, equivalence, gate-level, mutant and coverage
-check, and the electrical check failed on one net (a repair buffer driving 325 fF into a data input of M0, whose slew
-reached 0.676 ns against 0.595 ns). The run before it, S2 on commit 273a855, passed 28 checks and failed only the die
-area, one row over the outline of RTL freeze, which the floorplan has kept again since commit 0709def. Release 1.0
-(`doc/release_1.0.rst`) is the layout of commit d03e90e and is not signed off.
+The design is signed off. Whole sign-off run S4, `make signoff` on a clean checkout of commit 1f46faf
+(`runs/signoff_second.rst`), ended with `SIGNOFF PASS` with 29 checks passed, and the own checks of the final netlist
+and layout (scan shift through every chain, the four-state reset outputs, utilization, decaps and spares) passed.
+The figures below come from that run and commit unless the table names another run. A release run, which applies the
+release bars, counts only the main bench for mutants, and that bench catches 22 of 30 (section State).
 The table gives each target of the specification with its measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Slot cycles of the busiest unit (workload) | at most 117 | 80 (BMU) | S2, bench `test=workload` |
-| Calls decoded against the model (workload) | 128 | 128 | S2, bench `test=workload` |
+| Slot cycles of the busiest unit (workload) | at most 117 | 80 (BMU) | S4, bench `test=workload` |
+| Calls decoded against the model (workload) | 128 | 128 | S4, bench `test=workload` |
 | Logic cells at first synthesis (`LANES` = 2) | about 30,000 | 31,469 (28,142 at 1 lane, 35,609 at 3) | `runs/synth_first.rst` |
-| Logic cells | at most 60,000 | 32,001 | S2 (commit 273a855) |
-| Setup, every mode, slow corner | 0 | +0.042 ns in S3 (+0.208 ns in S2) | S3, S2 |
-| Hold, every mode, fast corner | 0 | +0.102 ns in S3 (+0.101 ns in S2) | S3, S2 |
-| Recovery and removal | 0 | met | S2 |
-| Slew, capacitance, fanout | no violation | one net over 300 fF and its load pin's slew limit in S3 (open); none in S2 | S3, S2 |
-| Port budgets against the pin | TDM 200/220 ns, ring 45/50 ns, scan 18 ns | met (sdc 31 of 31) | S2 |
-| Static IR drop at the workload's power | 1.6% | 0.23% at 38.1 mW | S3 |
-| Starting utilization | 56% | 56.07% of 1,015,154 um2 of rows (352 rows) | S3, `make check-physical` |
-| Die | at most 6,915,818 um2 (3367 x 2054 um) | 3367 x 2054 um (3367 x 2058 um in S2, failed) | S3, S2 |
-| Decap cells | at least 5% of the row area | 5.5% | S2, `make check-physical` |
-| Spare-cell groups | about 2% of instances, within 200 um | 60 groups, about 2%, farthest point 177 um | S2, `make check-physical` |
-| DRC on the filled, seal-ringed GDS | no violation | none (main and density rules) | S2 |
-| LVS | no violation | none | S2 |
-| Antennas | no violation | none | S2 |
-| Signal wire on TopMetal1 and TopMetal2 | 0 um | 0 um | S2 |
-| Global route | no overflow before detailed routing | 31,812 tracks over the adjusted capacity (3.0% of the die), open | layout run L6 (`runs/layout_closure.rst`) |
-| Scan chains | 7, within 5% | 7 chains of 918 to 919, rising-edge heads and tails, shifted end to end on the final netlist | `make check-scan` on the netlist of S2 |
-| Outputs after reset | no unknown control output | none on the final netlist | `make check-reset-netlist` on the netlist of S2 |
-| MBIST | all 14 macros, simulated on the final netlist | 71,373 cycles, no fail, 5,120 BIST writes and reads in each macro, on the final netlist of layout run L6 (the layout of S2) with the slow-corner SDF of the sign-off extraction; a planted read-data fault in S5 reported for S5 alone | `make gates-mbist` on the netlist of S2 (`doc/verification.rst` section 6); S2 gatesim |
-| Coverage | 90% of lines and branches | 99.6% and 99.4% | S2 |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (main bench and its extra bench) | S2 |
+| Logic cells | at most 60,000 | 32,001 | S4 |
+| Setup, every mode, slow corner | 0 | +0.053 ns | S4 |
+| Hold, every mode, fast corner | 0 | +0.102 ns | S4 |
+| Recovery and removal | 0 | met | S4 |
+| Slew, capacitance, fanout | no violation | none (28 of 28 items) | S4 |
+| Port budgets against the pin | TDM 200/220 ns, ring 45/50 ns, scan 18 ns | met (sdc 31 of 31) | S4 |
+| Static IR drop at the workload's power | 1.6% | 0.23% (2.7 mV) at 38.1 mW | S4 |
+| Starting utilization | 56% | 56.07% of 1,015,154 um2 of rows (352 rows) | S4, `make check-physical` |
+| Die | at most 6,915,818 um2 (3367 x 2054 um) | 3367 x 2054 um | S4 |
+| Decap cells | at least 5% of the row area | 5.5% | S4, `make check-physical` |
+| Spare-cell groups | about 2% of instances, within 200 um | 60 groups, 2.02%, farthest point 179 um | S4, `make check-physical` |
+| DRC on the filled, seal-ringed GDS | no violation | none (main and density rules) | S4 |
+| LVS | no violation | none | S4 |
+| Antennas | no violation | none | S4 |
+| Signal wire on TopMetal1 and TopMetal2 | 0 um | 0 um | S4 |
+| Global route | no overflow before detailed routing | 33,353 tracks over the adjusted capacity, open | layout run L7 (`runs/layout_closure.rst`), the layout of S4 |
+| Scan chains | 7, within 5% | 7 chains of 918 to 919, rising-edge heads and tails, shifted end to end on the final netlist | S4, `make check-scan` |
+| Outputs after reset | no unknown control output | none on the final netlist | S4, `make check-reset-netlist` |
+| MBIST | all 14 macros, simulated on the final netlist | 71,373 cycles, no fail, 5,120 BIST writes and reads in each macro, with the slow-corner SDF of the sign-off extraction; a planted read-data fault in S5 reported for S5 alone | run N3 (`runs/final_netlist_tests.rst`) on the final netlist of S4 |
+| Coverage | 90% of lines and branches | 99.6% and 99.4% | S4 |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (main bench and its extra bench); 22 of 30 by the main bench alone | S4; run M5 (`runs/mutants_tests.rst`) |
 
 ## State
 
@@ -58,19 +56,22 @@ the Gray map of the trellis subsets (C1, from the review of the changes since th
 the register bank (C2) and a reset stage for each datapath unit (C3), both from sign-off timing reports.
 
 Closed: the specification, reference model and vectors, the RTL, the testbench (eleven runs of the main bench, and an
-extra bench that adds `mbist_fault` and checks at the SRAM pins), constraints of the three modes, synthesis, and the
-layout through the filled, seal-ringed GDS. In run S2 every check but the die area passed. The flow's timing agrees
-with sign-off's within 8 ps in every mode and corner (`runs/timing_correlation.rst`).
+extra bench that adds `mbist_fault` and checks at the SRAM pins), constraints of the three modes, synthesis, the
+layout through the filled, seal-ringed GDS, and sign-off (S4). The flow's timing agrees with sign-off's within 8 ps in
+every mode and corner (`runs/timing_correlation.rst`), and its ECO ends with a round that repairs slew and capacitance
+alone (`runs/layout_closure.rst`, section 6).
 
 Open:
 
-- The electrical check of run S3: one net over its capacitance and slew limits after the third ECO round's reroute,
-  which the ECO chose by timing alone (`signoff/pending`). The fix is to weigh the limits in that choice.
-- The global route overflows its adjusted capacity before detailed routing (31,812 tracks in run L6), mostly in the
+- The global route overflows its adjusted capacity before detailed routing (33,353 tracks in run L7), mostly in the
   centre of channel E, where H0 and H1 face each other, and in the routing gaps. Four attempts are described in
-  `runs/layout_closure.rst`; removing it needs a change of the row plan.
-- At a release the mutant check counts only the main bench, which cannot see inside the SRAMs and catches fewer
-  mutants (24 of 30 in run M4 of `runs/mutants_tests.rst`, below the bar of 26).
+  `runs/layout_closure.rst`; removing it needs a change of the row plan. Detailed routing ends clean.
+- At a release the mutant check counts only the main bench, which catches 22 of 30 (run M5), below the bar of 26.
+  None of its survivors over all modules changes a port of the chip (one is unreachable); the extra bench, with probes
+  in the SRAM and clock gate cells, brings the count to 27 of 30.
+- The main bench's eleven runs take 58 s together in S4, above the 40 s that sign-off asks for.
+- Eleven clock leaf buffers of the final layout have no load, because the ECO rounds moved their loads to the SRAM
+  clock taps (`runs/final_netlist_tests.rst`, section 6).
 
 ## Building and testing
 
@@ -89,7 +90,7 @@ Liberty and SPEF at three corners, netlists, SDC of each mode, scan chains and c
 see `doc/integration.rst`), `make doc-pads`, `make bench`, `make bench-run TEST=workload`, `make checks`,
 `make model-test`, `make equiv`, `make checks-final` (timed MBIST runs, scan shift and reset outputs on the final
 netlist), `make signoff` (the whole sign-off: synthesis, layout and GDS as their inputs require, the sign-off command
-with `--record`, and the own checks of the final netlist and layout; 72 minutes in run S2). `build/` may be a link to
+with `--record`, and the own checks of the final netlist and layout; 85 minutes in run S4). `build/` may be a link to
 a cache folder.
 
 ## Tools
