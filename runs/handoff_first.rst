@@ -1,7 +1,7 @@
 ..
    ============================================================================
    handoff_first.rst
-   First hand-off run on a routed build
+   Hand-off runs H1 and H2
    ============================================================================
 
 ===========================
@@ -102,3 +102,22 @@ an unknown cell in the netlist               the read-back fails when it links t
 Sign-off was not run on this layout beyond its extraction. The timing models, the abstract and the netlists were
 compared with one another by their ports alone, not with the layout or with sign-off's timing. The abstract's pins
 lie under its TopMetal2 blockage, as ``write_abstract_lef -bloat_occupied_layers`` writes it.
+
+5 Run H2 on the signed-off layout
+=================================
+
+Run H2 is ``make handoff`` on the build of whole sign-off run S4, in its clean checkout of commit 1f46faf, after the
+sign-off run. It took 238 s and wrote every view. The timing models read the same worst slack as sign-off at each
+corner, and ``sha256sum -c pcmrx.sha256`` passed on every file.
+
+.. code-block:: text
+
+   handoff: slow_1p08V_125C worst slack max 0.053 worst slack min 0.297
+   handoff: typ_1p20V_25C worst slack max 3.077 worst slack min 0.180
+   handoff: fast_1p32V_m40C worst slack max 4.782 worst slack min 0.102
+   handoff: 6430 scan flops in 7 chains of 918 to 919, 60 flops outside
+   handoff: pcmrx.v links with 47684 instances, 37 signal and 0 supply ports
+   handoff: pcmrx_physical.v links with 79106 instances, 37 signal and 4 supply ports
+
+The GDS of the hand-off is the filled, seal-ringed GDS that S4 signed off (SHA-256 ``76ac3cc1``). The manifest is in
+``doc/release_1.0.rst``.
