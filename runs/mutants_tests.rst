@@ -156,8 +156,19 @@ placement of the reset rests on a delay from ``tdm_bclk`` to the slot start that
 stated in the specification, and it was run on the synthesized netlist only (four starts, all passed), not on the
 final one.
 
-9 Result
-========
+9 Run M6: More Patience
+======================
+
+The mutant check sets aside a survivor whose only change is on a RAM's pins while idle, or reads that no output uses
+(``signoff help function``), and four of the survivors are of those kinds by the trace above: 0 and 20 (idle macro
+pins), 10 and 16 (reads whose data is never taken). In M5 each of their analyses was cut off unfinished after 21 s of
+CPU time, so they stayed survivors. Run M6 repeated M5 with ``patience = 10`` in place of 2 in the copy of the
+configuration. The analyses were cut off at the same 21 s, unfinished again (mutant 16 at frame 17, mutant 0 at frame
+12), and the count was the same, 22 of 30 and 18 of 20. The limit does not follow ``patience``, and the configuration
+has no other setting for it.
+
+10 Result
+=========
 
 The main bench alone misses the release bar of 26 of 30 by four mutants, and none of its survivors shows at the chip's
 ports. A release run of ``signoff/pcmrx.toml`` therefore fails the mutant check. With the extra bench, which binds
