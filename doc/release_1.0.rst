@@ -11,80 +11,99 @@ PCMRX Release 1.0
 1 Release
 =========
 
-Release 1.0 is the layout of commit d03e90e: the RTL with changes C1 to C3 of the specification (section 9.2), the
-frozen outline of 3367 x 2054 um, and the flow that times every mode at every corner as sign-off does. The release is
-not signed off. Section 2 gives the verdicts of the whole sign-off runs, section 3 the figures, section 4 the views and
-section 5 what is open.
+Release 1.0 is commit 1f46faf: the RTL with changes C1 to C3 of the specification (section 9.2), the frozen outline
+of 3367 x 2054 um, and the flow whose ECO ends with a round that repairs slew and capacitance alone. ``make signoff``
+on a clean checkout of that commit (whole sign-off run S4) ended with ``SIGNOFF PASS``, and its own checks passed.
+The release run, which applies the release bars, failed one check: the mutants, which a release counts on the main
+bench alone (section 2). Release 1.0 is therefore not signed off at the release bars, and the repository keeps no
+tag for it.
 
 2 Verdicts
 ==========
 
-The table gives the whole sign-off runs from clean checkouts (``make signoff``) that lead to the release.
+The table gives the runs of the release commit.
 
-=====  ========  ===============================  ===================================================================
-Run    Commit    Verdict                          Failed
-=====  ========  ===============================  ===================================================================
-S2     273a855   ``SIGNOFF FAIL``, 28 passed      goals: the die was 3367 x 2058 um, one row over the outline of RTL
-                                                  freeze
-S3     d03e90e   ``SIGNOFF FAIL``, 28 passed                       electrical: one net over 300 fF, its load pin (M0 ``A_DIN[7]``) at
-                                                  0.676 ns of slew against 0.595 ns
-=====  ========  ===============================  ===================================================================
+=========================================  =================================  ==========================================
+Run                                        Verdict                            Notes
+=========================================  =================================  ==========================================
+S4, ``make signoff``, clean checkout       ``SIGNOFF PASS``, 29 passed        own checks: scan shift, reset outputs,
+                                                                              utilization, decaps, spares pass
+Release, ``signoff run --release``         ``SIGNOFF FAIL``, 29 passed        mutants: 22 of 30 by the main bench
+on the build of S4                                                            alone, at least 26 at a release
+N3, ``make gates-mbist``                   pass                               timed MBIST and ``mbist_fault`` on the
+                                                                              final netlist with the slow-corner SDF
+H2, ``make handoff``                       every view written                 checksums pass
+=========================================  =================================  ==========================================
 
-The release run with ``signoff run signoff/pcmrx.toml --release`` was not made. At a release the mutant check counts
-the main bench alone, which catches 24 of 30 mutants (run M4 of ``runs/mutants_tests.rst``), below the bar of 26, so
-that run would fail.
+The release run took 83 minutes on the build of S4 in its clean checkout. Its mutant check reported this:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 4974 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+   SIGNOFF FAIL pcmrx (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The main bench drives and reads only the chip's ports, and none of its eight survivors over all modules changes a
+port (``runs/mutants_tests.rst``, section 7): one is unreachable, four change only idle SRAM pins or loads and reads
+whose data is never taken, and three act in cycles or states that no port can sample. The extra bench, whose probes look at
+the SRAM and clock gate pins, catches five of them, which is why S4 counts 27 of 30, but a release does not count it.
+Four attempts are recorded in ``runs/mutants_tests.rst``: probes in the main bench (refused by the design check),
+probes in an extra bench (not counted at a release), a port-level trace of every survivor with a new reset check
+(none caught), and more patience for the analysis that sets idle-RAM survivors aside (cut off at the same 21 s of
+CPU time).
 
 3 Figures
 =========
 
-The figures below are those of run S2, whose layout differs from the release by one row of channel V, and of the flow
-on the release layout.
+The figures are those of run S4.
 
 ==========================================  ==============================  ======================================
 Figure                                      Value                           Source
 ==========================================  ==============================  ======================================
-Setup, worst mode and corner                +0.208 ns                       S2
-Hold, worst mode and corner                 +0.101 ns                       S2
-Setup and hold on the release layout        +0.041 ns and +0.102 ns         flow final report, commit d03e90e
-Power at the workload                       39.5 mW                         S2
-Static IR drop                              0.23% on VDD, 0.15% on VSS      S2
-Starting utilization                        56.10% of 1,015,154 um2         floorplan of commit d03e90e
-Logic cells, registers                      32,001 and 6,430                S2
-Mutants, coverage                           27 of 30; 99.6% and 99.4%       S2
-DRC, LVS, antennas                          none                            S2
+Setup, worst mode and corner                +0.053 ns                       S4
+Hold, worst mode and corner                 +0.102 ns                       S4
+Power at the workload                       38.1 mW                         S4
+Static IR drop                              0.23% on VDD, 0.15% on VSS      S4
+Starting utilization                        56.07% of 1,015,154 um2         S4, ``check-physical``
+Logic cells, registers                      32,001 and 6,430                S4
+Mutants                                     27 of 30, 18 of 20 in control   S4 (main and extra bench)
+Mutants, main bench alone                   22 of 30, 18 of 20 in control   run M5
+Coverage                                    99.6% and 99.4%                 S4
+DRC, LVS, antennas                          none                            S4
 ==========================================  ==============================  ======================================
 
 4 Hand-off views
 ================
 
-``make handoff`` built the views of the release layout into ``build/handoff`` in 273 s, from sign-off's extraction at
-each corner. The list gives each file with its SHA-256, as ``pcmrx.sha256`` holds them.
+``make handoff`` built the views of the release layout into ``build/handoff`` in 238 s (run H2 of
+``runs/handoff_first.rst``), from sign-off's extraction at each corner. The list gives each file with its SHA-256, as
+``pcmrx.sha256`` holds them.
 
 .. code-block:: text
 
-   862b3aacb7c0222ac8db35c7d19cb029174fce40f725f9ce1a35699b2b225350  pcmrx.gds
+   76ac3cc19b31aa56990b5496baa5cf5a7950b26d8d9e253c32a648e4a9071470  pcmrx.gds
    a6cfc5b66ad08a92a4c2e1f1fddfb4e532d972992e0acf560b2a74256489784d  pcmrx.lef
-   56bff086fee5278a9946a497db339eb0f2feea09b0fb7d00c73b5d63fd05afe0  pcmrx.v
+   e0aaca526aefcf02d252f23de94cae635810aaa575f5b26956cd382ae5ceb36e  pcmrx.v
    158e53c282ac6449305982622fe7043584f86f6c2b8dd8a77366e8d06036840d  pcmrx_common.sdc
-   ec711afa54eb12df48b5b36c27b7b4db4b9631b1daa52dc0b3742e190be8331b  pcmrx_fast_1p32V_m40C.lib
-   73e5a7f4775a7e4c1a12c575ceda0ffaa686a9a63356aaaa89cfa7ef4ae3e972  pcmrx_fast_1p32V_m40C.spef
+   56031da89574e63432dd59a78bc386c0ae010cf424ab2d84b946a951e71bd5be  pcmrx_fast_1p32V_m40C.lib
+   52c3cee74bc026727699288900b525beebbb6d62b3780ae347464818d8f91b94  pcmrx_fast_1p32V_m40C.spef
    31a9713a5ab5896b31fedefe368f71c358387b08776891bb1dd3124d1684b811  pcmrx_func.sdc
    211a97c8dd9e5961fd485c03f19570cb683645e57fbc41c3d824c58d06efb484  pcmrx_mbist.sdc
-   aeee4fdd09790debe845cea7cb79d1087d603fe039b7acd1caff867d46ab3a40  pcmrx_physical.v
+   4198498663134a39372a421ea1d5fd191a369fced7596893aeca99dea27dc4b6  pcmrx_physical.v
    14c2399a9c2a4d55c15d82b07baf72f2f907f9e857a056cbf92a35d6110fb029  pcmrx_scan.chains
    7023c6ae13d1cde78031398bcc58a5ffac4979573995600259aa9147688ebd1c  pcmrx_shift.sdc
-   aa6fc6bb6af0e483ce74a6e49851fb6b41c2894914de86538236d2f6a6761ccd  pcmrx_slow_1p08V_125C.lib
-   cce5552e68f97dfbd2710e5c58c2be5dd03c9e17e91944b795be08f8bb82ea4f  pcmrx_slow_1p08V_125C.spef
-   a45ad26c9ddb62363771c8ee1c5cbb8261ef0936918b1f5c579c33e3b8a6feae  pcmrx_typ_1p20V_25C.lib
-   14bf38cea9bc3458cc7abfd17929f83623aa4a6c66ac043964e83ef9db849383  pcmrx_typ_1p20V_25C.spef
+   237a7455f27dc736ac97253b6772bc8ce7bec6a8b2a049481fffad0fd000ccfa  pcmrx_slow_1p08V_125C.lib
+   bfe31bff8fa1f271e56dc39f3dbbd436569c0a765e9e13e33fbf9f575a8e481a  pcmrx_slow_1p08V_125C.spef
+   65d2fcadd2b36363b66e02adbb22d601a6056ec510ca2136dddc37a737327b82  pcmrx_typ_1p20V_25C.lib
+   205d2d2000b7afe9a3fd9444dfd9c9f56a1640cb59d48d52a3662ab3c1ac1701  pcmrx_typ_1p20V_25C.spef
 
 5 Open items
 ============
 
-- The electrical item of run S3 (``signoff/pending``), one net after the third ECO round.
+- The mutant check at a release (section 2). No pending row stands for it, because the normal run passes the check
+  and a row would then fail it.
 - The global route overflows its adjusted capacity before detailed routing, mostly where H0 and H1 face each other
   across channel E (``runs/layout_closure.rst``). Detailed routing ends with no violation.
-- The mutant check of a release run (section 2).
-- Two clock leaf buffers of the tree drive nothing, left when the SRAM clock taps moved
-  (``runs/final_netlist_tests.rst``).
-- The repository keeps no tag, since the release is not signed off.
+- Eleven clock leaf buffers of the tree drive nothing, left when the SRAM clock taps moved
+  (``runs/final_netlist_tests.rst``, section 6).
+- The main bench's eleven runs take 58 s together, above the 40 s that sign-off asks for.

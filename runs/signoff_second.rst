@@ -125,3 +125,21 @@ Die                           3367 x 2054 um                         3367 x 2054
 runs/signoff.csv holds the figures that S4 recorded. Two notes of the run bear on a release: the main bench's eleven
 runs took 58 s in all, above the 40 s that sign-off asks for, and line coverage by the main bench alone was 99.5%.
 
+
+4 Release run on S4
+===================
+
+``signoff run signoff/pcmrx.toml --release`` ran on the build of S4, in its clean checkout of commit 1f46faf, after
+the hand-off views were written. It took 83 minutes, beside CI and a mutant run for part of it. Every check passed
+but the mutants, which a release counts on the main bench alone:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 4974 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL pcmrx (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+The survivors are those of run M5 in ``runs/mutants_tests.rst``, where each is traced to the ports, and the release
+note (``doc/release_1.0.rst``) states the verdict.

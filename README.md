@@ -18,8 +18,10 @@ and the standard cells in the channels and strips.
 The design is signed off. Whole sign-off run S4, `make signoff` on a clean checkout of commit 1f46faf
 (`runs/signoff_second.rst`), ended with `SIGNOFF PASS` with 29 checks passed, and the own checks of the final netlist
 and layout (scan shift through every chain, the four-state reset outputs, utilization, decaps and spares) passed.
-The figures below come from that run and commit unless the table names another run. A release run, which applies the
-release bars, counts only the main bench for mutants, and that bench catches 22 of 30 (section State).
+The figures below come from that run and commit unless the table names another run. Release 1.0
+(`doc/release_1.0.rst`) is commit 1f46faf with the hand-off views of S4. Its release run (`signoff run --release`)
+passed 29 checks and failed the mutants, which a release counts on the main bench alone (22 of 30, at least 26), so
+the release is not signed off at the release bars and carries no tag (section State).
 The table gives each target of the specification with its measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
