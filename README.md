@@ -84,8 +84,8 @@ The test command, which `.ci/run` calls, is
 It runs the model's unit tests, sign-off on the sources (`lock`, `design`, `bench`, `coverage`, `mutants`), synthesis, the layout
 through global placement, the floorplan and scan target check, the scan shift and reset-output simulations,
 equivalence of the placed netlist with the RTL, and early sign-off of the placed design, and closes with a count of
-passed and failed steps. On a clean clone of commit 273a855 it passed all nine steps in 31 minutes on 15 cores,
-with a whole sign-off run beside it (21 minutes alone, on commit bbb8424, where the bench step failed).
+passed and failed steps. On a clean clone of commit 55d0f38 it passed all nine steps in 32 minutes on 15 cores,
+with a release run of sign-off beside it (21 minutes alone, on commit bbb8424, where the bench step failed).
 
 Other targets: `make synth`, `make place`, `make layout` (to the filled, seal-ringed GDS), `make handoff` (GDS, LEF,
 Liberty and SPEF at three corners, netlists, SDC of each mode, scan chains and checksums in `build/handoff/`,
