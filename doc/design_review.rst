@@ -145,7 +145,7 @@ E5    D2 left the global route over capacity and its setup       Open. The D2 ro
       negative, which the table did not say                      causes, and three attempts against it are recorded
 ====  =========================================================  ==========================================================  ==================================
 
-4 Findings of verification
+5 Findings of verification
 ==========================
 
 The mutant check of sign-off left two changes of the RTL that no input can make visible. Both are minor, and neither was

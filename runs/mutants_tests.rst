@@ -46,7 +46,7 @@ with the rules that sections 4.2, 5.3 and 6.2 of the specification now state: ma
 beside an A_BIST_EN change, one read register load after each read, survivor reads only for a symbol, and zero request
 pins without an access. The new run ``mbist_fault`` holds bit 37 of the array reads of one macro high and expects that
 macro's fail bit alone. The first reset of the ``rst_n`` run is asserted 1 ns into the cycle of an H1 status write.
-Before M2 each new check was seen to fail on a copy of the RTL with the survivor's change made by hand (poppy, four
+Before M2 each new check was seen to fail on a copy of the RTL with the survivor's change made by hand (the simulator, four
 states). The table gives the run of M4 that caught each survivor and the check that failed on that copy.
 
 ==========  =========================  =====================================================================
