@@ -560,3 +560,87 @@ C3    Every datapath unit, and the register bank's hold, takes the     Layout ru
       cycle after the synchronizer                                     running 6.6 ns through buffers from the
                                                                        synchronizer to flops 1.1 mm away
 ====  ===============================================================  ==================================================
+
+9.3 Row plan 1.1
+----------------
+
+Release 1.0's layout (row plan above) closes only through the ECO: its global route overflows by 33,353 tracks, and
+detailed routing loses about 0.6 ns against the global route. Row plan 1.1 keeps the outline, the pad ring, the row
+area, the gaps and the halos, and changes what the wire counts of the signed-off layout (run S4) point at. It is
+selected by the flow setting ``FLOORPLAN_PLAN=1.1``; the default build stays release 1.0's plan until plan 1.1 signs
+off. The counts were made by ``scripts/channel_wires.py`` on the routed DEF before the ECO, of run S4 for plan 1.0 and
+of layout run P4 (``runs/floorplan_1_1.rst``) for plan 1.1.
+
+Every vertical wire between channels passes through the west strip, a routing gap or the ring room east of the core,
+since Metal1 to Metal4 cannot cross a macro and Metal5 runs east to west. The table gives the signal nets that cross
+the middle of each macro row, split into nets within one unit, which placement had spread over two channels, and nets
+between units, which the assignment of units to channels creates. Flat synthesis keeps unit names only on registers,
+so every other cell is counted with the unit of the nearest named cell along the nets, and a pair is an estimate. Row
+3's open part holds cells, so its crossings are not counted.
+
+=====  ==================================  ==================================  ===========================================
+Row    Plan 1.0, run S4: within, between   Plan 1.1, run P4: within, between   Largest pairs in plan 1.0
+=====  ==================================  ==================================  ===========================================
+1      549: 324, 225                       381: 281, 100                       T0, H0 and T1 wrapper logic in the north
+                                                                               strip, to the lanes
+2      709: 362, 347                       436: 185, 251                       within: register bank 83, lanes 108, H1
+                                                                               write stage 35; between: H1 read data to
+                                                                               the estimator, H1 write stage to H1
+4      510: 305, 205                       544: 350, 194                       logic in the seam strip
+5      509: 287, 222                       393: 238, 155                       S3 to S5 wrapper logic in the south strip
+=====  ==================================  ==================================  ===========================================
+
+Across row 2, the between-unit nets of plan 1.0 are those of H1, which faced channel E while its writer (the BMU,
+through the H1 write stage) and its host reader (the register bank) stand in band M, with the scheduler's tokens and
+the register bank's host paths. H0 (pins south) and H1 (pins north) faced each other across the centre of channel E,
+with 702 pins and the history read of both. In plan 1.1 H1's read data (64 nets) and the estimator's requests to it
+cross row 2 instead, once a slot in cycles 0 to 3. Within-unit nets are about half of every row's crossings: channel
+E and band M were filled to about 80% at placement, and the placer spread units into the spare strips behind the
+macro rows. Keeping whole strips free of logic put that logic back into the channels and raised their overflow
+(runs P2 and P3), so plan 1.1 keeps only the groups' sites free.
+
+Metal5 carries the SRAM grid over each macro. In plan 1.0, 25 stripes of 2.4 um at a pitch of 15.12 um take 200 of the
+455 Metal5 tracks over a macro (44%). The macro's VDD!, VDDARRAY! and VSS! pins run upright on Metal4 over its full
+height (VDD! over the lowest 38.8 um), so one stripe pair every 30.24 um still meets every pin: in plan 1.1, 12 stripes
+take 96 tracks (21%). Metal5 runs east to west, so the freed tracks serve wires along the channels, not across the
+rows. The IR drop of plan 1.1 is measured by sign-off's IR check on its layout, against 1.6% at the workload.
+
+The global route's layer adjustments take a share of each layer's tracks for what the global router does not count.
+The supply rails, the grid's via stacks and the cells' obstructions are blockages that it already subtracts, so the
+adjustments stand for pin access: the via and landing of every cell pin on Metal2, and the vias from those landings up
+to Metal3 and above. Each is derived from what the detailed router was seen to fill in run S4: the share of tracks that
+its wires take across the 1% fullest edges of 28.8 um gcells whose cells fill at least 60% of them (the 99th
+percentile), rounded up to 0.05. Where the router never came near the old capacity (Metal4), the old value stays. The
+gaps have no cells, and the route stage sets Metal2 and Metal3 there to 0.15 in both plans. Lower adjustments alone
+lower the overflow figure, so the plans are also compared by their crossing counts, wire length and the slack lost
+in detailed routing (``runs/floorplan_1_1.rst``).
+
+=======  =======================================  ===============  ===========  ===========
+Layer    Stands for                               Fill, 99th pct.  Plan 1.0     Plan 1.1
+=======  =======================================  ===============  ===========  ===========
+Metal2   pin access: via 1 and landing per pin    0.40             0.65         0.60
+Metal3   vias from the pin landings up            0.88             0.50         0.15
+Metal4   vias up, never filled past 0.63          0.58             0.15         0.15
+Metal5   vias up to the grid's TopMetal1 stacks   0.93             0.15         0.10
+=======  =======================================  ===============  ===========  ===========
+
+The table gives the changes of plan 1.1 against release 1.0's plan. The channel rows are the shares of E and M
+rounded, with the rest to V.
+
+==========================  =====================================  =====================================
+Item                        Plan 1.0                               Plan 1.1
+==========================  =====================================  =====================================
+row 2                       T2, H1, T3, all pins north             T2 and T3 pins north, H1 pins south
+                                                                   into band M
+row 3                       M1 (west), M0 (centre), cells in the   M1 (west), cells in the centre under
+                            east third                             H1, M0 (east)
+channel rows E, M, V        24, 18, 18 (shares 0.40, 0.30)         24, 18, 21 (shares 0.38, 0.28)
+spare strips                4 rows each                            3 rows each, the groups' sites kept
+                                                                   free of logic until they are placed
+SRAM grid on Metal5         pairs every 15.12 um                   pairs every 30.24 um
+layer adjustments           0.65, 0.50, 0.15, 0.15                 0.60, 0.15, 0.15, 0.10
+==========================  =====================================  =====================================
+
+In plan 1.1 channel E holds the lanes and the history logic, faced by five macros, band M the BMU, ACS, scheduler,
+MBIST controller, register bank, egress reader, packer and H1 write stage, faced by H1, M1 and M0, and channel V the
+traceback and survivor write path, faced by six macros.

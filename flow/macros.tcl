@@ -9,13 +9,11 @@ set block [ord::get_db_block]
 # Rows, west to east
 # ----------------------------------------------------------------------------
 # The LEF has every signal pin on the bottom edge: R0 faces them south and
-# MX north. Row 3 leaves its east third to cells of band M.
-set macro_rows {
-    row1 R0 {t0 h0 t1}
-    row2 MX {t2 h1 t3}
-    row3 MX {m1 m0}
-    row4 R0 {s0 s1 s2}
-    row5 MX {s3 s4 s5}
+# MX north.
+set macro_rows {}
+dict for {name place} $macro_plan {
+    lassign $place row column side
+    dict lappend macro_rows row$row [list $column $name [expr {$side eq "south" ? "R0" : "MX"}]]
 }
 
 proc sram_instance {block master name} {
@@ -47,14 +45,14 @@ puts [format "macros: routing gaps of %.2f um, the east column at the core edge"
 set placed_macros {}
 set pitch_x_dbu   [expr {round($track_pitch_x * $dbu)}]
 set pitch_y_dbu   [expr {round($track_pitch_y * $dbu)}]
-foreach {band orientation names} $macro_rows {
+dict for {band members} $macro_rows {
     lassign [dict get $floorplan_bands $band] first_row last_row
     set band_bottom [expr {round(($core_y + $first_row * $row_height) * $dbu)}]
     set band_top    [expr {round(($core_y + $last_row * $row_height) * $dbu)}]
     set margin_y    [expr {($band_top - $band_bottom - round($macro_height * $dbu)) / 2.0}]
     set y           [expr {$band_bottom + round($margin_y / $pitch_y_dbu) * $pitch_y_dbu}]
-    set column 0
-    foreach name $names {
+    foreach member [lsort -integer -index 0 $members] {
+        lassign $member column name orientation
         set inst [sram_instance $block $sram_master $name]
         set column_x [expr {round(($core_x + $west_strip_width + $macro_halo_x + $column * ($macro_width + $macro_gap)) * $dbu)}]
         set x [expr {int(floor($column_x / double($pitch_x_dbu))) * $pitch_x_dbu}]
@@ -72,11 +70,24 @@ foreach {band orientation names} $macro_rows {
         lappend placed_macros $inst $band $orientation
         puts [format "macros: u_mem_%-2s %-4s %s at (%.2f, %.2f)" $name $band $orientation \
             [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-        incr column
     }
 }
 
 cut_rows -halo_width_x $gap_halo_x -halo_width_y $macro_halo_y
+
+# Spare sites in the strips, kept free until the groups are placed
+if {$spare_site_width > 0} {
+    set columns      [expr {int(ceil([$core_box dx] / ($spare_pitch * $dbu)))}]
+    set column_pitch [expr {[$core_box dx] / double($dbu) / $columns}]
+    foreach band {north_strip seam_strip south_strip} {
+        lassign [dict get $floorplan_bands $band] first_row last_row
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {[$core_box xMin] / double($dbu) + ($column + 0.5) * $column_pitch}]
+            create_blockage -region [list [expr {$x - $spare_site_width / 2.0}] [expr {$core_y + $first_row * $row_height}] \
+                [expr {$x + $spare_site_width / 2.0}] [expr {$core_y + $last_row * $row_height}]]
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Legality

@@ -56,6 +56,13 @@ foreach mterm [$tie_master getMTerms] {
     }
 }
 
+# The spare sites' blockages, kept free since the floorplan
+foreach blockage [$block getBlockages] {
+    if {$spare_site_width > 0 && [[$blockage getBBox] dx] == round($spare_site_width * $dbu)} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 set groups {}
 set spare_count 0
 foreach y $lines line_name {south v seam m e north} {

@@ -56,11 +56,21 @@ set min_die_edge       1920.0
 set west_strip_width   110.0
 set routing_gap        60.0
 set spare_strip_height 15.0
+set spare_site_width   0.0
 set macro_halo_y       10.0
 
 # Share of the channel rows: lanes and six wrappers in E, the datapath
 # units in M (row 3 east third adds to it), traceback and six wrappers in V.
 set channel_shares     {E 0.40 M 0.30 V 0.30}
+
+# Macro plan: row from the north, column from the west, side of the pin edge
+set macro_plan {
+    t0 {1 0 south} h0 {1 1 south} t1 {1 2 south}
+    t2 {2 0 north} h1 {2 1 north} t3 {2 2 north}
+    m1 {3 0 north} m0 {3 1 north}
+    s0 {4 0 south} s1 {4 1 south} s2 {4 2 south}
+    s3 {5 0 north} s4 {5 1 north} s5 {5 2 north}
+}
 
 # Metal1 to Metal5 tracks on the cell grid, which the platform's own miss
 set track_pitch_x      0.48
@@ -111,6 +121,49 @@ set scan_flop_map      {
 set place_density      0.70
 set dont_use_cells     {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set layer_adjustments  {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# ----------------------------------------------------------------------------
+# Row plan 1.1
+# ----------------------------------------------------------------------------
+# Release 1.0's plan stays the default build. FLOORPLAN_PLAN=1.1 selects
+# the revised plan, whose changes and their reasons are listed in the
+# specification's floorplan section.
+set floorplan_plan [expr {[info exists ::env(FLOORPLAN_PLAN)] ? $::env(FLOORPLAN_PLAN) : "1.0"}]
+if {$floorplan_plan eq "1.1"} {
+    # H1 faces band M, which holds its writer, so no two macros face each
+    # other across the centre of channel E. M0 moves to the east column and
+    # leaves row 3's centre to the cells under H1.
+    set macro_plan {
+        t0 {1 0 south} h0 {1 1 south} t1 {1 2 south}
+        t2 {2 0 north} h1 {2 1 south} t3 {2 2 north}
+        m1 {3 0 north} m0 {3 2 north}
+        s0 {4 0 south} s1 {4 1 south} s2 {4 2 south}
+        s3 {5 0 north} s4 {5 1 north} s5 {5 2 north}
+    }
+
+    # Channel V faces six macros and E five, and row 3's open centre adds to
+    # band M.
+    set channel_shares     {E 0.38 M 0.28 V 0.34}
+
+    # Three rows of spare strip give their fourth to the channels. The
+    # placer fills the strips too, so each group's site in them is kept
+    # free until the group is placed: with two rows the groups were pushed
+    # into the channels, 262 um from the core's edge.
+    set spare_strip_height 11.34
+    set spare_site_width   48.0
+
+    # One Metal5 stripe pair every 30.24 um still crosses every VDD! pin,
+    # which spans the lowest 38.8 um of the macro, and leaves the tracks over
+    # the macros to the channels' wires.
+    set sram_m5_pitch      30.24
+
+    # The share of each layer's tracks that the detailed router was seen to
+    # fill across the fullest gcell edges between dense gcells, derived in the
+    # specification's floorplan section.
+    set layer_adjustments  {Metal2 0.60 Metal3 0.15 Metal4 0.15 Metal5 0.10}
+} elseif {$floorplan_plan ne "1.0"} {
+    error "settings: no row plan $floorplan_plan, only 1.0 and 1.1"
+}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

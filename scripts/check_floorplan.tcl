@@ -60,14 +60,8 @@ judge [expr {abs($utilization - $target_utilization) <= 0.01}] \
 # ----------------------------------------------------------------------------
 # Macros: rows, orientation, grid, halos
 # ----------------------------------------------------------------------------
-# Row from north to south and the side that the pin edge must face.
-set macro_plan {
-    t0 {1 0 south} h0 {1 1 south} t1 {1 2 south}
-    t2 {2 0 north} h1 {2 1 north} t3 {2 2 north}
-    m1 {3 0 north} m0 {3 1 north}
-    s0 {4 0 south} s1 {4 1 south} s2 {4 2 south}
-    s3 {5 0 north} s4 {5 1 north} s5 {5 2 north}
-}
+# The settings' macro plan gives each macro's row from the north, its column
+# and the side that its pin edge must face.
 set halo_x      [expr {$routing_gap / 2.0}]
 set min_channel 50.0
 set core        [$placed getCoreArea]
