@@ -15,7 +15,11 @@ SIGNOFF_DIR  ?= /opt/signoff
 LAYPNR       ?= laypnr
 OPENROAD     ?= openroad
 
-export PLATFORM_DIR PNR_NETLIST PNR_SDC
+# Row plan of flow/settings.tcl; it enters the floorplan key and so every
+# later one.
+FLOORPLAN_PLAN ?= 1.0
+
+export PLATFORM_DIR PNR_NETLIST PNR_SDC FLOORPLAN_PLAN
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -100,7 +104,7 @@ define pnr_key
 endef
 
 $(PNR_DIR)/1_floorplan.key: $(PNR_FLOORPLAN_INPUTS) FORCE | $(PNR_DIR)
-	$(pnr_key)
+	$(call pnr_key,echo row plan $(FLOORPLAN_PLAN);)
 $(PNR_DIR)/2_scan.key: $(PNR_SCAN_INPUTS) FORCE | $(PNR_DIR)
 	$(pnr_key)
 $(PNR_DIR)/3_pdn.key: $(PNR_PDN_INPUTS) FORCE | $(PNR_DIR)
