@@ -165,6 +165,19 @@ dict for {name inst} $macros {
     dict lappend rows_y $row [list $column $x0 $x1 $y0]
 }
 
+# each column stands at one x in every row
+set column_x [dict create]
+dict for {row members} $rows_y {
+    foreach member $members {
+        dict lappend column_x [lindex $member 0] [lindex $member 1]
+    }
+}
+dict for {column xs} $column_x {
+    judge [expr {[llength [lsort -unique $xs]] == 1}] \
+        [format "column %d stands at one x in every row (%s um)" $column \
+            [join [lmap x [lsort -unique -integer $xs] {format %.2f [um $placed $x]}] ", "]]
+}
+
 # cells inside any halo
 set keepouts {}
 dict for {name macro} $macros {
