@@ -336,8 +336,9 @@ sign-off's main bench instead, with the eleven runs at the ports, and writes to 
 
 Three short checks of the project stand beside the testbench. ``make checks`` runs all three, and each was seen to
 fail on a planted fault (a broken or swapped chain link, a chain that starts or ends on a falling-edge flip-flop, a flop
-left without reset, too few decap cells). Section 6
-runs the first two, and the testbench's MBIST runs, on the final netlist.
+left without reset, too few decap cells). The load measure of ``check-physical`` fails on the final layout of run S4,
+which has 11 clock leaf buffers without a load. Section 6 runs the first two, and the testbench's MBIST runs, on the
+final netlist.
 
 ==================  ==================================================================================================
 Check               What it shows
@@ -354,8 +355,9 @@ Check               What it shows
 ``check-reset``     Four-state, on the RTL and on the netlist: with every clock running, ``rst_n`` low for 2 us and then
                     released, ``tdm_tx``, ``ring_sdo`` and ``alarm`` carry no X or Z for three idle frames
 ``check-physical``  On the layout: starting utilization within one point of 56% of the row area, decap cells at
-                    least 5% of the row area, spare cells 1.5% to 2.5% of the instances with tied inputs, and no core
-                    point more than 200 um from a spare group
+                    least 5% of the row area, spare cells 1.5% to 2.5% of the instances with tied inputs, no core
+                    point more than 200 um from a spare group, and no standard cell outside the spare groups whose
+                    outputs all drive no load
 ==================  ==================================================================================================
 
 6 Final netlist

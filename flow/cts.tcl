@@ -4,6 +4,7 @@
 # ============================================================================
 
 set block [ord::get_db_block]
+source flow/loads.tcl
 source flow/macro_clock.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -98,3 +99,4 @@ report_worst_slack -min -digits 3
 report_tns -max -digits 3
 report_tns -min -digits 3
 report_design_area
+report_unloaded_cells $block

@@ -4,6 +4,7 @@
 # ============================================================================
 
 set block [ord::get_db_block]
+source flow/loads.tcl
 source flow/macro_clock.tcl
 source flow/limits.tcl
 
@@ -142,3 +143,4 @@ source flow/antenna.tcl
 
 source flow/supply_check.tcl
 report_design_area
+report_unloaded_cells $block

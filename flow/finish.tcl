@@ -4,6 +4,7 @@
 # ============================================================================
 
 set block [ord::get_db_block]
+source flow/loads.tcl
 
 # ----------------------------------------------------------------------------
 # Filler cells
@@ -29,6 +30,7 @@ while {[gets $report line] >= 0} {
 }
 close $report
 puts "finish: $antenna_count antenna violations, $drc_count routing rule violations"
+report_unloaded_cells $block
 
 report_design_area
 

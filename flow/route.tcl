@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
+source flow/loads.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
@@ -317,3 +318,4 @@ detailed_route -output_drc $::env(STAGE_OUTPUT).drc.rpt -verbose 1
 check_antennas -report_file $::env(STAGE_OUTPUT).antenna.rpt
 
 report_design_area
+report_unloaded_cells $block

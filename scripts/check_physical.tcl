@@ -1,9 +1,10 @@
 # ============================================================================
 # check_physical.tcl
-# Utilization, decap share and spare-cell reach of a layout
+# Utilization, decaps, spare reach and unloaded cells of a layout
 # ============================================================================
 
 source flow/settings.tcl
+source flow/loads.tcl
 
 # ----------------------------------------------------------------------------
 # Targets and measuring steps
@@ -293,6 +294,14 @@ if {[llength $spares] == 0 && [llength $unplaced] == 0} {
         [format "farthest core point %.0f um from a group, at (%.0f, %.0f), of %d points on a %.0f um grid, at most %.0f" \
             $worst {*}$worst_point $points $reach_grid_step $spare_reach_max]
 }
+
+# ----------------------------------------------------------------------------
+# Cells without a load
+# ----------------------------------------------------------------------------
+set unloaded [unloaded_cells $block]
+verdict loads [expr {[llength $unloaded] == 0}] \
+    [format "%d standard cells without a load outside the spare groups%s" [llength $unloaded] \
+        [expr {[llength $unloaded] ? ", such as [[lindex $unloaded 0] getName]" : ""}]]
 
 # ----------------------------------------------------------------------------
 # Verdict
