@@ -137,7 +137,7 @@ checks-final:
 	exit $$status
 
 # -----------------------------------------------------------------------------
-# Utilization, decaps and spare cells of the layout
+# Utilization, decaps, spare cells and unloaded cells of the layout
 # -----------------------------------------------------------------------------
 check-physical:
 	@mkdir -p $(CHECK_DIR)

@@ -46,14 +46,14 @@ PNR_PLACE_INPUTS     := $(PNR_DIR)/3_pdn.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PN
                         flow/scan_chains.tcl flow/supply_check.tcl
 PNR_CTS_INPUTS       := $(PNR_DIR)/4_place.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_CTS_STEPS) flow/macro_clock.tcl \
                         tools/pnr_aim.tcl \
-                        flow/supply_check.tcl
+                        flow/supply_check.tcl flow/loads.tcl
 PNR_ROUTE_INPUTS     := $(PNR_DIR)/5_cts.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_ROUTE_STEPS) \
-                        flow/supply_check.tcl
+                        flow/supply_check.tcl flow/loads.tcl
 PNR_ECO_INPUTS       := $(PNR_DIR)/6_route.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_ECO_STEPS) \
                         flow/supply_check.tcl flow/extract.tcl flow/macro_clock.tcl flow/eco_timing.tcl \
-                        flow/antenna.tcl flow/limits.tcl tools/pnr.mk
+                        flow/antenna.tcl flow/limits.tcl flow/loads.tcl tools/pnr.mk
 PNR_FINISH_INPUTS    := $(PNR_DIR)/7_eco.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_FINISH_STEPS) \
-                        flow/supply_check.tcl
+                        flow/supply_check.tcl flow/loads.tcl
 
 # Stages from the clock tree on time both corners in one session, and
 # read timing as sign-off does
