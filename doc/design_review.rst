@@ -164,3 +164,41 @@ V2    A host memory command always gets a memory cycle within    The limit stays
       description, section 3.3)
 ====  =========================================================  ==========================================================  ==================================
 
+6 Review of row plan 1.1
+========================
+
+Row plan 1.1 (specification, section 9.3) was reviewed before its first full layout against the requirements, the
+specification and this table alone, by working concrete cases through it: wire counts through each gap and channel,
+pin-edge density, the longest buses, spare reach and the grid's IR margin. The findings are listed below with the
+change that followed and the run that covers it.
+
+====  =========================================================  ==========================================================  ==================================
+No.   Failing case                                               Fix                                                         Covered by
+====  =========================================================  ==========================================================  ==================================
+P1    Moving H1 alone takes at most about 160 nets off row 2:    Counted on a plan-1.1 layout before adoption: 436 nets      ``runs/floorplan_1_1.rst``, run P4
+      from run S4's 711, about 550 to 615 would still cross,     crossed row 2 in run P4, against 709 in run S4 (both
+      88 to 99% of the 624 Metal2 and Metal4 tracks of the two   before the ECO); the row-2 gaps did not overflow
+      gaps
+P2    H1's read data and the estimator's request to it (about    Accepted: the read is registered in H1's wrapper and        sign-off slack, every mode and
+      75 nets) now cross row 2, about 1 mm from H1's pin edge    taken two cycles after the request. The paths are timed     corner
+      to the history logic under H0, a bus that shared one       in every mode and corner
+      channel in plan 1.0
+P3    Keeping only the spare groups' sites free leaves the       Tried and not taken: whole strips kept free of logic in     ``runs/floorplan_1_1.rst``, runs
+      rest of each strip to logic, which caused the crossings    runs P2, P3, P6 and P7 raised the global route's overflow   P2 to P7
+      of rows 1, 4 and 5                                         (to 8,939 and 10,375 tracks in P6 and P7, against 2,108)
+                                                                 or its slack (-1.686 ns in P7), so plan 1.1 keeps the
+                                                                 groups' sites alone. The logic left in the strips is the
+                                                                 largest source of the slack lost in detailed routing
+P4    The new layer adjustments hardly change the gaps'          The route stage already sets Metal2 and Metal3 in the       specification 9.3
+      capacity, and a lower overflow figure would not show       gaps to 0.15 in both plans, which 9.3 now states; the
+      fewer wires; the Metal2 reserve, justified by pin access,  plans are compared by crossing counts, wire length and the
+      also applies in the gaps, which hold no pins               slack lost in detailed routing as well
+P5    The IR statement of 9.3 named run S4's drop for a grid     Reworded: S4's drop is plan 1.0's; plan 1.1's is measured   sign-off ``ir`` on plan 1.1's
+      with half the Metal5 stripes over the macros               by sign-off's IR check on its own layout                    layout
+P6    Row 4's largest pair, BMU logic in the seam strip, cannot  The counting script names the unit of unnamed cells by the  specification 9.3
+      cross row 4 from band M                                    nearest named cell, which 9.3 now says, so pairs are
+                                                                 estimates; the row-4 entry no longer names a unit
+P7    The stated shares 0.38, 0.28, 0.34 do not give 24, 18 and  9.3 gives the shares of E and M, whose rounded rows are 24  ``flow/floorplan.tcl`` prints the
+      21 of 63 rows                                              and 18, with the rest (21) to V                             channel rows
+====  =========================================================  ==========================================================  ==================================
+

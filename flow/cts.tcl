@@ -78,6 +78,7 @@ estimate_parasitics -placement
 repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+remove_unloaded_cells $block
 detailed_placement
 check_placement
 

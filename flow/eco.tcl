@@ -116,8 +116,26 @@ puts "eco: $eco_scope round"
 if {$eco_scope eq "timing"} {
     # The SRAM clock taps, chosen on estimated wires, are chosen again on
     # the extracted tree.
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {[string match $macro_clock_gate [$inst getName]]} {
+            lappend taps [$inst findITerm CLK] [[$inst findITerm CLK] getNet]
+        }
+    }
+    set setup_before [worst_slack -max]
+    set hold_before  [worst_slack -min]
     hang_macro_clocks $block $macro_clock_gate $macro_clock_advance $macro_clock_tolerance $cts_cluster_size routed
     report_macro_clocks retapped
+    if {$retap_if_better && ([worst_slack -max] < $setup_before || [worst_slack -min] < $hold_before)} {
+        foreach {pin net} $taps {
+            if {[$pin getNet] ne $net} {
+                $pin disconnect
+                $pin connect $net
+            }
+        }
+        puts [format "eco: SRAM clock taps taken back (setup %.3f ns, hold %.3f ns before the move)" $setup_before $hold_before]
+        report_macro_clocks restored
+    }
 }
 
 repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin {*}$repair_design_options
@@ -128,8 +146,9 @@ if {$eco_scope eq "timing"} {
     if {[worst_slack -max] < $eco_setup_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
 }
+remove_unloaded_cells $block
 legalize_changed $block $before
 global_connect
 puts "eco: [reroute_changed $block $before] nets routed again after the repair"

@@ -50,3 +50,40 @@ proc report_unloaded_cells {block} {
     }
     return [llength $cells]
 }
+
+# ----------------------------------------------------------------------------
+# Cells left without a load
+# ----------------------------------------------------------------------------
+# A tree leaf whose only sink was an SRAM clock gate drives nothing once the
+# gate has moved to its tap, and a repair can leave a buffer, or the tie
+# cell before it, without loads too. Such combinational cells go with their
+# output nets, up the chain until none is left. Registers are left to the
+# count.
+proc remove_unloaded_cells {block} {
+    set removed 0
+    set found   1
+    while {$found > 0} {
+        set found 0
+        foreach inst [unloaded_cells $block] {
+            if {[regexp {^sg13g2_(s?dfr|dll|s?lgcp)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend outputs [$iterm getNet]
+                }
+                $iterm disconnect
+            }
+            odb::dbInst_destroy $inst
+            foreach net $outputs {
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            incr found
+        }
+        incr removed $found
+    }
+    puts "check: $removed cells without a load removed"
+}

@@ -137,48 +137,4 @@ proc hang_macro_clocks {block gate_pattern advance tolerance fanout label} {
         }
         puts [format "clock: %-34s on %s" $name [$best getName]]
     }
-    remove_unloaded_tree_cells $block
-}
-
-# ----------------------------------------------------------------------------
-# Tree cells left without a load
-# ----------------------------------------------------------------------------
-# A leaf whose only sink was an SRAM clock gate drives nothing once the gate
-# has moved to its tap, and its own driver can then lose its last load too.
-# Buffers and inverters on clock nets are removed with their output nets
-# until none is left without a load.
-proc remove_unloaded_tree_cells {block} {
-    set removed 0
-    set found   1
-    while {$found > 0} {
-        set found 0
-        foreach inst [$block getInsts] {
-            if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
-                continue
-            }
-            set input [[$inst findITerm A] getNet]
-            if {$input eq "NULL" || [$input getSigType] ne "CLOCK"} {
-                continue
-            }
-            set output "NULL"
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set output [$iterm getNet]
-                }
-            }
-            if {$output ne "NULL" && [net_loaded $output]} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                $iterm disconnect
-            }
-            odb::dbInst_destroy $inst
-            if {$output ne "NULL"} {
-                odb::dbNet_destroy $output
-            }
-            incr found
-        }
-        incr removed $found
-    }
-    puts "clock: $removed load-less tree cells removed"
 }

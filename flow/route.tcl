@@ -246,9 +246,15 @@ source flow/supply_check.tcl
 # ----------------------------------------------------------------------------
 # The gaps between the macros of a row hold no cells and no pins, so their
 # lower layers keep nearly all their tracks for the wires between channels.
+# A space as wide as a macro, such as row 3's open column in plan 1.1, holds
+# cells and is no gap.
+set sram_width [[$db findMaster $sram_master] getWidth]
 foreach key $band_keys {
     set spans [lsort -integer -index 0 [dict get $bands $key]]
     for {set index 1} {$index < [llength $spans]} {incr index} {
+        if {[lindex $spans $index 0] - [lindex $spans $index-1 1] >= $sram_width} {
+            continue
+        }
         set region [lmap value [list [lindex $spans $index-1 1] [lindex $key 0] \
             [lindex $spans $index 0] [lindex $key 1]] {expr {$value / double($dbu)}}]
         foreach layer {Metal2 Metal3} {
@@ -275,6 +281,7 @@ global_route -start_incremental
 repair_design {*}$repair_design_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+remove_unloaded_cells $block
 detailed_placement
 check_placement
 global_connect
