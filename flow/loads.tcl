@@ -64,22 +64,34 @@ proc remove_unloaded_cells {block} {
     set found   1
     while {$found > 0} {
         set found 0
-        foreach inst [unloaded_cells $block] {
-            if {[regexp {^sg13g2_(s?dfr|dll|s?lgcp)} [[$inst getMaster] getName]]} {
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![$master isCore] || [string match u_spare_* [$inst getName]]
+                    || [regexp {^sg13g2_(s?dfr|dll|s?lgcp)} [$master getName]]} {
                 continue
             }
             set outputs {}
+            set loaded  0
             foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                    lappend outputs [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL"} {
+                        lappend outputs $net
+                        if {[net_loaded $net]} {
+                            set loaded 1
+                        }
+                    }
                 }
+            }
+            if {$loaded || [llength $outputs] == 0} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
                 $iterm disconnect
             }
             odb::dbInst_destroy $inst
             foreach net $outputs {
-                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-                    odb::dbNet_destroy $net
-                }
+                odb::dbNet_destroy $net
             }
             incr found
         }
