@@ -484,23 +484,25 @@ pad (``sg13g2_IOPadOut16mA``) drives 10 pF in about 4.2 ns.
 9 Floorplan
 ===========
 
-The macros stand in five rows, three in each of rows 1, 2, 4 and 5 and two in row 3, with each row's pin edge facing the
-channel that holds the logic using it. The table lists them from north to south.
+The macros stand in five rows, three in each of rows 1, 2, 4 and 5 and two in row 3, with each macro's pin edge facing
+the channel that holds the logic using it. The table lists them from north to south. This is row plan 1.1, which
+replaced release 1.0's plan in release 1.1 (section 9.3).
 
 ==================  ==================================================================
 Row or channel      Contents
 ==================  ==================================================================
-north strip         spare-cell groups, about 15 um
+north strip         spare-cell groups, three rows
 row 1, pins south   T0, H0, T1
-channel E           lane 0 under T0, history logic under H0, lane 1 under T1, H1 write stage
-row 2, pins north   T2, H1, T3
-band M              BMU, ACS, scheduler, MBIST controller, register bank, egress reader
-row 3, pins north   M1 (west), M0 (centre), cells in the east third
-seam strip          spare-cell groups, about 15 um
+channel E           lane 0 under T0, history logic under H0, lane 1 under T1
+row 2               T2 and T3 with pins north, H1 with pins south
+band M              BMU, ACS, scheduler, MBIST controller, register bank, egress reader,
+                    packer, H1 write stage
+row 3, pins north   M1 (west), cells in the centre under H1, M0 (east)
+seam strip          spare-cell groups, three rows
 row 4, pins south   S0, S1, S2
 channel V           traceback, survivor write path
 row 5, pins north   S3, S4, S5
-south strip         spare-cell groups, about 15 um
+south strip         spare-cell groups, three rows
 ==================  ==================================================================
 
 A strip of cells about 110 um wide on the west side holds the TDM interface and the FIFOs next to the west pads, with a
@@ -564,11 +566,10 @@ C3    Every datapath unit, and the register bank's hold, takes the     Layout ru
 9.3 Row plan 1.1
 ----------------
 
-Release 1.0's layout (row plan above) closes only through the ECO: its global route overflows by 33,353 tracks, and
+Release 1.0's layout (commit 1f46faf) closes only through the ECO: its global route overflows by 33,353 tracks, and
 detailed routing loses about 0.6 ns against the global route. Row plan 1.1 keeps the outline, the pad ring, the row
-area, the gaps and the halos, and changes what the wire counts of the signed-off layout (run S4) point at. It is
-selected by the flow setting ``FLOORPLAN_PLAN=1.1``; the default build stays release 1.0's plan until plan 1.1 signs
-off. The counts were made by ``scripts/channel_wires.py`` on the routed DEF before the ECO, of run S4 for plan 1.0 and
+area, the gaps and the halos, and changes what the wire counts of release 1.0's signed-off layout (run S4) point at.
+The counts were made by ``scripts/channel_wires.py`` on the routed DEF before the ECO, of run S4 for plan 1.0 and
 of layout run P4 (``runs/floorplan_1_1.rst``) for plan 1.1.
 
 Every vertical wire between channels passes through the west strip, a routing gap or the ring room east of the core,

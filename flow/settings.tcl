@@ -55,19 +55,29 @@ set min_die_edge       1920.0
 # -4.2 ns (TNS -56 ns); at 60 um it was -0.4 ns (TNS -3.4 ns).
 set west_strip_width   110.0
 set routing_gap        60.0
-set spare_strip_height 15.0
-set spare_site_width   0.0
 set macro_halo_y       10.0
 
-# Share of the channel rows: lanes and six wrappers in E, the datapath
-# units in M (row 3 east third adds to it), traceback and six wrappers in V.
-set channel_shares     {E 0.40 M 0.30 V 0.30}
+# Spare strips of three rows. Only the groups' sites are kept free of logic
+# until the groups are placed: with two rows the groups were pushed into
+# the channels, 262 um from the core's edge (run P1), and whole strips kept
+# free raised the channels' fill and the global route's overflow (runs P3,
+# P6 and P7).
+set spare_strip_height 11.34
+set spare_site_width   48.0
 
-# Macro plan: row from the north, column from the west, side of the pin edge
+# Share of the channel rows: lanes and history logic in E, faced by five
+# macros; the datapath units in M, which row 3's open centre adds to;
+# traceback and survivor write path in V, faced by six macros.
+set channel_shares     {E 0.38 M 0.28 V 0.34}
+
+# Macro plan: row from the north, column from the west, side of the pin
+# edge. H1 faces band M, which holds its writer, so no two macros face each
+# other across the centre of channel E, and M0 in the east column leaves
+# row 3's centre to the cells under H1.
 set macro_plan {
     t0 {1 0 south} h0 {1 1 south} t1 {1 2 south}
-    t2 {2 0 north} h1 {2 1 north} t3 {2 2 north}
-    m1 {3 0 north} m0 {3 1 north}
+    t2 {2 0 north} h1 {2 1 south} t3 {2 2 north}
+    m1 {3 0 north} m0 {3 2 north}
     s0 {4 0 south} s1 {4 1 south} s2 {4 2 south}
     s3 {5 0 north} s4 {5 1 north} s5 {5 2 north}
 }
@@ -100,7 +110,11 @@ set top1_pitch         60.48
 set top2_width         6.0
 set top2_pitch         60.0
 set sram_m5_width      2.4
-set sram_m5_pitch      15.12
+
+# One Metal5 stripe pair every 30.24 um still crosses every VDD! pin, which
+# spans the lowest 38.8 um of the macro, and leaves the tracks over the
+# macros to the channels' wires.
+set sram_m5_pitch      30.24
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -120,7 +134,11 @@ set scan_flop_map      {
 # ----------------------------------------------------------------------------
 set place_density      0.70
 set dont_use_cells     {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set layer_adjustments  {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+
+# The share of each layer's tracks taken for pin access, from what the
+# detailed router was seen to fill across the fullest gcell edges between
+# dense gcells (specification 9.3)
+set layer_adjustments  {Metal2 0.60 Metal3 0.15 Metal4 0.15 Metal5 0.10}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
@@ -129,7 +147,11 @@ set cts_cluster_size     8
 set cts_max_skew         0.15
 set macro_clock_advance  0.9
 set macro_clock_tolerance 0.25
-set retap_if_better    0
+
+# The routed layout of run P4 met setup by 0.322 ns, and moving the SRAM
+# clock taps toward their aim first took it to -0.008 ns; a move that makes
+# the worst slack worse is taken back.
+set retap_if_better    1
 set macro_clock_gate     {*u_mem_*.u_clock_gate.u_cell}
 set sync_hold_cell       sg13g2_dlygate4sd1_1
 set setup_margin         0.4
@@ -137,7 +159,11 @@ set setup_margin         0.4
 # Options that the tool hooks add to every design repair
 set repair_design_options {}
 set hold_margin          0.05
-set eco_hold_margin      $hold_margin
+
+# Hold ended at +0.071 ns with a margin of 0.05 ns (run P4), below release
+# 1.0's +0.102 ns. The ECO, which repairs on extracted wires, takes a wider
+# margin.
+set eco_hold_margin      0.12
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -239,58 +265,3 @@ set eco_limit_margin   10
 # Finish
 # ----------------------------------------------------------------------------
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# ----------------------------------------------------------------------------
-# Row plan 1.1
-# ----------------------------------------------------------------------------
-# Release 1.0's plan stays the default build. FLOORPLAN_PLAN=1.1 selects
-# the revised plan, whose changes and their reasons are listed in the
-# specification's floorplan section.
-set floorplan_plan [expr {[info exists ::env(FLOORPLAN_PLAN)] ? $::env(FLOORPLAN_PLAN) : "1.0"}]
-if {$floorplan_plan eq "1.1"} {
-    # H1 faces band M, which holds its writer, so no two macros face each
-    # other across the centre of channel E. M0 moves to the east column and
-    # leaves row 3's centre to the cells under H1.
-    set macro_plan {
-        t0 {1 0 south} h0 {1 1 south} t1 {1 2 south}
-        t2 {2 0 north} h1 {2 1 south} t3 {2 2 north}
-        m1 {3 0 north} m0 {3 2 north}
-        s0 {4 0 south} s1 {4 1 south} s2 {4 2 south}
-        s3 {5 0 north} s4 {5 1 north} s5 {5 2 north}
-    }
-
-    # Channel V faces six macros and E five, and row 3's open centre adds to
-    # band M.
-    set channel_shares     {E 0.38 M 0.28 V 0.34}
-
-    # Three rows of spare strip give their fourth to the channels. Only the
-    # groups' sites are kept free of logic until the groups are placed: with
-    # two rows the groups were pushed into the channels, 262 um from the
-    # core's edge (run P1), and whole strips kept free raised the channels'
-    # fill and the global route's overflow (runs P3, P6 and P7).
-    set spare_strip_height 11.34
-    set spare_site_width   48.0
-
-    # One Metal5 stripe pair every 30.24 um still crosses every VDD! pin,
-    # which spans the lowest 38.8 um of the macro, and leaves the tracks over
-    # the macros to the channels' wires.
-    set sram_m5_pitch      30.24
-
-    # The share of each layer's tracks that the detailed router was seen to
-    # fill across the fullest gcell edges between dense gcells, derived in the
-    # specification's floorplan section.
-    set layer_adjustments  {Metal2 0.60 Metal3 0.15 Metal4 0.15 Metal5 0.10}
-    set route_layer_adjustments $layer_adjustments
-
-    # Hold ended at +0.071 ns with a margin of 0.05 ns (run P4), below
-    # release 1.0's +0.102 ns. The ECO, which repairs on extracted wires,
-    # takes a wider margin.
-    set eco_hold_margin    0.12
-
-    # The routed layout of run P4 met setup by 0.322 ns, and moving the SRAM
-    # clock taps toward their aim first took it to -0.008 ns; a move that
-    # makes the worst slack worse is taken back.
-    set retap_if_better    1
-} elseif {$floorplan_plan ne "1.0"} {
-    error "settings: no row plan $floorplan_plan, only 1.0 and 1.1"
-}

@@ -46,16 +46,11 @@ signoff_verdict() {
     [ "$verdict" = "PARTIAL" ] || [ "$verdict" = "PASS" ] || [ "$verdict" = "OPEN" ]
 }
 
-# Row plan 1.1 is laid out beside the default plan from the same netlist
-PLAN_1_1="FLOORPLAN_PLAN=1.1 BUILD=build/plan_1.1 PNR_NETLIST=build/synth/pcmrx.v"
-
 step "model tests"          make --no-print-directory model-test
 step "sign-off sources"     signoff_sources
 step "synthesis"            make --no-print-directory synth
 step "layout to placement"  make --no-print-directory place
 step "floorplan targets"    make --no-print-directory pnr-check
-step "row plan 1.1 placed"  make --no-print-directory place $PLAN_1_1
-step "row plan 1.1 targets" make --no-print-directory pnr-check $PLAN_1_1
 step "scan shift"           make --no-print-directory check-scan
 step "reset outputs"        make --no-print-directory check-reset
 step "equivalence"          make --no-print-directory equiv-placed
