@@ -15,11 +15,7 @@ SIGNOFF_DIR  ?= /opt/signoff
 LAYPNR       ?= laypnr
 OPENROAD     ?= openroad
 
-# Row plan of flow/settings.tcl; it enters the floorplan key and so every
-# later one.
-FLOORPLAN_PLAN ?= 1.0
-
-export PLATFORM_DIR PNR_NETLIST PNR_SDC FLOORPLAN_PLAN
+export PLATFORM_DIR PNR_NETLIST PNR_SDC
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -104,7 +100,7 @@ define pnr_key
 endef
 
 $(PNR_DIR)/1_floorplan.key: $(PNR_FLOORPLAN_INPUTS) FORCE | $(PNR_DIR)
-	$(call pnr_key,echo row plan $(FLOORPLAN_PLAN);)
+	$(pnr_key)
 $(PNR_DIR)/2_scan.key: $(PNR_SCAN_INPUTS) FORCE | $(PNR_DIR)
 	$(pnr_key)
 $(PNR_DIR)/3_pdn.key: $(PNR_PDN_INPUTS) FORCE | $(PNR_DIR)
