@@ -41,13 +41,20 @@ P8a    P4, tree cells without a load removed, ECO  not read        2,780        
        hold margin 0.12 ns, taps taken back if
        worse (7 threads)
 P8b    P8a, channel rows E 23, V 22                not read        2,818           +0.203    -0.319    stopped
+P9a    P8a, row 3's open column no routing gap,    1,375           1,922           +0.537    +0.540    +0.518, +0.154
+       8 threads
+P9b    P9a, channel rows E 23, V 22 (6 threads)    not read        2,799           +0.213    -0.388    stopped
 =====  ==========================================  ==============  ==============  ========  ========  ==============
 
-P1 and P2 stopped at the route stage's spare check, with a core point 262 and 273 um from the nearest group: two-row
+S4' is a global route, in a session of the layout tool, of release 1.0's clock-tree database (that of run S3, which
+S4 reproduced) at plan 1.1's adjustments with the gaps at 0.15, without the spare groups and decaps that the route
+stage adds. P1 and P2 stopped at the route stage's spare check, with a core point 262 and 273 um from the nearest group: two-row
 strips lost their rows east of the west strip to the macros' halo when the rows were cut, so the groups were pushed
 into the channels. P3, P3n and P7 stopped at the route stage's limit of -0.6 ns on global routes. P5 failed the
 placement check after the decaps were inserted (``DPL-0033``, 238 cells off their rows at the blocked mouths). P8a and
-P8b were stopped during the ECO, after the figures in the table, to free the machine for run P9.
+P8b were stopped during the ECO, after the figures in the table, to free the machine for run P9, and P9b likewise for
+the sign-off run. The ECO of P8a and P9a took back every move of the SRAM clock taps, which would have taken setup
+from +0.014 to -0.260 ns (P8a) and from +0.540 to +0.014 ns (P9a). P9a's settings became row plan 1.1.
 
 2 Wires between channels
 ========================
@@ -103,10 +110,28 @@ The floorplan check holds each macro to its row, column and pin side from the se
 x in every row. With ``FLOORPLAN_PLAN=1.1`` it failed on the plan-1.0 layout of run L7 (2 of 141: H1's pin edge and
 M0's column) and passed on P4's placement; with the default plan it passed on L7's.
 
-5 What was not done
-===================
+5 Result against the targets
+============================
 
-No run reached a global route without overflow, and none lost less than 0.1 ns in detailed routing. The runs differ
-by more from one placement to the next than by the changes between them (P4 and P8a differ by ten removed tree
-buffers and the thread count, and their detailed routes end 0.31 ns apart), so no single change was shown to help by
-these runs alone.
+Run P9a is the first whose global route knew row 3's open column as cell rows rather than a gap: its detailed route
+ended at +0.540 ns against +0.537 ns on global routes, and its ECO kept every SRAM clock tap and repaired hold to
++0.154 ns. P9b, the same flow with one channel row moved from E to V, lost 0.60 ns in detailed routing. The runs
+differ by more from one placement to the next than by most changes between them (P4 and P8a differ by ten removed
+tree buffers and the thread count, and their detailed routes end 0.31 ns apart), so no single change is shown to help
+by these runs alone.
+
+No run reached a global route without overflow. P9a's 1,922 tracks (against 7,746 for release 1.0's placement at the
+same adjustments) lie in channel V's east column (650, mostly horizontal, where S2 and S5 face each other and the
+survivor words run to the traceback), in row 4's first gap (472, vertical, the wires between band M and channel V)
+and in band M's west column (318, horizontal, in front of M1). Detailed routing ended with no violation.
+
+========================================  ==================  ==================
+Figure                                    Release 1.0 (S4)    Plan 1.1 (P9a)
+========================================  ==================  ==================
+GR overflow, plan 1.1's adjustments       7,746 tracks        1,922 tracks
+GR overflow, each plan's own adjustments  33,353 tracks       1,922 tracks
+Setup on global routes                    -0.109 ns           +0.537 ns
+Setup after detailed routing              -0.674 ns           +0.540 ns
+Setup, final                              +0.053 ns           +0.518 ns
+Hold, final                               +0.102 ns           +0.154 ns
+========================================  ==================  ==================
