@@ -13,7 +13,8 @@ Layout Runs of Row Plan 1.1
 
 Each run is ``make route`` or ``make layout`` with ``FLOORPLAN_PLAN=1.1`` on the synthesized netlist of run S4 (the
 RTL of commit 1f46faf, unchanged since), from the floorplan on, each from a copy of the flow as it stood when the run
-started. Row plan 1.1 and the reasons for each of its changes are given in the specification, section 9.3. Placement
+started; in ``runs/runs.csv`` a commit followed by + marks a run on that commit with the change of its row, which was
+not committed as tried. Row plan 1.1 and the reasons for each of its changes are given in the specification, section 9.3. Placement
 and GR figures are the flow's own at the end of the placement and route stages, on global routes; DR is the worst
 setup of the extraction of the detailed route, read at the start of the ECO; final is the final report. Overflow is
 counted at plan 1.1's layer adjustments (Metal2 0.60, Metal3 0.15, Metal4 0.15, Metal5 0.10, with the gaps at 0.15 on

@@ -26,3 +26,7 @@ closure_l7,2026-12-21,cf2073e,finish,0.053,0.000,0.102,33353 tracks,0,,,layout o
 signoff_s2,2026-12-21,273a855,signoff,0.208,0.000,0.101,,0,32001,,whole sign-off from a clean checkout; SIGNOFF FAIL on the die area goal alone; see signoff_second.rst
 signoff_s3,2026-12-21,d03e90e,signoff,0.042,0.000,0.102,,0,,,whole sign-off on the frozen outline; SIGNOFF FAIL on two pins of the electrical check; see signoff_second.rst
 signoff_s4,2026-12-21,1f46faf,signoff,0.053,0.000,0.102,,0,32001,792325,whole sign-off with the limits round; SIGNOFF PASS with 29 checks; see signoff_second.rst
+plan11_p4,2026-12-22,d122005,finish,0.165,0.000,0.071,2108 tracks,0,,,row plan 1.1 with the groups' sites kept in three-row strips; detailed route +0.322 ns against +0.641 ns on global routes; see floorplan_1_1.rst
+plan11_p6,2026-12-22,d122005+,route,0.231,,,8939 tracks,0,,,P4 with whole strips kept free of logic; setup after detailed routing; see floorplan_1_1.rst
+plan11_p7,2026-12-22,d70623a+,route,-1.686,,0.309,10375 tracks,,,,north and south strips kept free, hold margin 0.12 ns from the tree on; stopped at global route; see floorplan_1_1.rst
+plan11_p9a,2026-12-22,6f7fa66,finish,0.518,0.000,0.154,1922 tracks,0,,,row 3's open column no gap and ECO taps taken back if worse; detailed route +0.540 ns against +0.537 ns; run on the flow of 6f7fa66 before its removal of unloaded cells was reordered (S5 on 6108487 gave the same DEF); see floorplan_1_1.rst
