@@ -136,3 +136,19 @@ Setup after detailed routing              -0.674 ns           +0.540 ns
 Setup, final                              +0.053 ns           +0.518 ns
 Hold, final                               +0.102 ns           +0.154 ns
 ========================================  ==================  ==================
+
+6 Cells without a load
+======================
+
+The eleven clock leaf buffers without a load in release 1.0's final layout were all already in S4's clock-tree
+database: the tree stage moved each SRAM clock gate to a tap higher up the tree and left the leaf that had fed it.
+``flow/loads.tcl`` counts the standard cells, spare cells aside, of which no output drives a load, and removes such
+combinational cells after the repairs of the tree, route and ECO stages, up the chain until none is left; each stage
+prints the count, and ``make check-physical`` fails on any. It failed on S4's final DEF and passed on S5's:
+
+.. code-block:: text
+
+   physical: loads        FAIL  11 standard cells without a load outside the spare groups, such as clkbuf_leaf_153__00954_
+
+In P9a (and S5) the tree stage removed ten such leaves and no later stage found one. On release 1.0's plan the same
+removal changed every later stage's result; that was not followed further, since plan 1.1 replaces it.
