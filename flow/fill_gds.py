@@ -50,9 +50,12 @@ inner = inner.sized(-um(2.0))
 # Every cell outline keeps device fill and Metal1 fill out. The kit's
 # macros, pads and bond pads keep all metal fill out, while standard cells
 # take fill above Metal1. The pad ring's fillers and corners carry no
-# Metal2, so they take Metal2 fill and keep out the other metals.
+# Metal2, so they take Metal2 fill and keep out the other metals. The SRAMs
+# hold no Metal5, and their grid's stripes alone left Metal5 short of its
+# 25% in ten 800 um windows (run S5), so they take Metal5 fill.
 cell_outlines = pya.Region()
 hard_outlines = pya.Region()
+sram_outlines = pya.Region()
 ring_outlines = pya.Region()
 for instance in top.each_inst():
     name = instance.cell.name
@@ -61,10 +64,13 @@ for instance in top.each_inst():
     cell_outlines.insert(instance.bbox())
     if name.startswith(("sg13g2_Filler", "sg13g2_Corner")):
         ring_outlines.insert(instance.bbox())
+    elif name.startswith("RM_IHPSG13_"):
+        sram_outlines.insert(instance.bbox())
     elif not name.startswith("sg13g2_") or name.startswith("sg13g2_IO"):
         hard_outlines.insert(instance.bbox())
 cell_outlines.merge()
 hard_outlines.merge()
+sram_outlines.merge()
 ring_outlines.merge()
 
 # ----------------------------------------------------------------------------
@@ -118,9 +124,11 @@ for name, number, size, pitch, spacing in patterns:
         if name == "Metal1":
             outlines = cell_outlines
         elif name == "Metal2":
-            outlines = hard_outlines
-        else:
+            outlines = hard_outlines + sram_outlines
+        elif name == "Metal5":
             outlines = hard_outlines + ring_outlines
+        else:
+            outlines = hard_outlines + sram_outlines + ring_outlines
         area = inner - outlines.sized(um(spacing)) - routed_region(number, 0).sized(um(spacing))
         top.fill_region(area, fill_cell.cell_index(), footprint, die.p1)
 
