@@ -604,7 +604,9 @@ Metal5 carries the SRAM grid over each macro. In plan 1.0, 25 stripes of 2.4 um 
 455 Metal5 tracks over a macro (44%). The macro's VDD!, VDDARRAY! and VSS! pins run upright on Metal4 over its full
 height (VDD! over the lowest 38.8 um), so one stripe pair every 30.24 um still meets every pin: in plan 1.1, 12 stripes
 take 96 tracks (21%). Metal5 runs east to west, so the freed tracks serve wires along the channels, not across the
-rows. The IR drop of plan 1.1 is measured by sign-off's IR check on its layout, against 1.6% at the workload.
+rows. With half the stripes, Metal5 over the macro rows fell short of the kit's density rule (25% in every 800 um
+window, sign-off run S5), so the GDS fill puts Metal5 fill over the SRAMs, which hold no Metal5 of their own. The IR
+drop of plan 1.1 is measured by sign-off's IR check on its layout, against 1.6% at the workload.
 
 The global route's layer adjustments take a share of each layer's tracks for what the global router does not count.
 The supply rails, the grid's via stacks and the cells' obstructions are blockages that it already subtracts, so the

@@ -126,15 +126,26 @@ same adjustments) lie in channel V's east column (650, mostly horizontal, where 
 survivor words run to the traceback), in row 4's first gap (472, vertical, the wires between band M and channel V)
 and in band M's west column (318, horizontal, in front of M1). Detailed routing ended with no violation.
 
+The table sets release 1.0 beside plan 1.1. Run S5 (``runs/signoff_third.rst``) rebuilt P9a's layout from a clean
+checkout, so the sign-off figures of plan 1.1 are S5's; the flow's figures are P9a's.
+
 ========================================  ==================  ==================
-Figure                                    Release 1.0 (S4)    Plan 1.1 (P9a)
+Figure                                    Release 1.0 (S4)    Plan 1.1 (P9a, S5)
 ========================================  ==================  ==================
 GR overflow, plan 1.1's adjustments       7,746 tracks        1,922 tracks
 GR overflow, each plan's own adjustments  33,353 tracks       1,922 tracks
 Setup on global routes                    -0.109 ns           +0.537 ns
 Setup after detailed routing              -0.674 ns           +0.540 ns
-Setup, final                              +0.053 ns           +0.518 ns
-Hold, final                               +0.102 ns           +0.154 ns
+Setup, final (sign-off)                   +0.053 ns           +0.519 ns
+Hold, final (sign-off)                    +0.102 ns           +0.154 ns
+Wire on Metal1                            217,537 um          91,732 um
+Wire on Metal2                            767,773 um          628,683 um
+Wire on Metal3                            1,642,427 um        1,424,754 um
+Wire on Metal4                            809,322 um          677,151 um
+Wire on Metal5                            1,634,437 um        1,278,131 um
+Wire, total                               5,071,497 um        4,100,451 um
+Power at the workload                     38.1 mW             39.0 mW
+Static IR drop, VDD and VSS               0.23%, 0.15%        0.22%, 0.16%
 ========================================  ==================  ==================
 
 6 Cells without a load
@@ -152,3 +163,15 @@ prints the count, and ``make check-physical`` fails on any. It failed on S4's fi
 
 In P9a (and S5) the tree stage removed ten such leaves and no later stage found one. On release 1.0's plan the same
 removal changed every later stage's result; that was not followed further, since plan 1.1 replaces it.
+
+7 Congestion pictures
+=====================
+
+The pictures show the global route's congestion before detailed routing, brighter where fewer tracks are free: first
+release 1.0's layout (run S4, at its own adjustments), then plan 1.1's (run S5, the layout of P9a). In plan 1.1 the
+centre of channel E is no longer the hot spot, and what remains lies at the west edge of row 3's open centre, in row
+4's first gap and in channel V's east column.
+
+.. image:: ../doc/images/release_1.0/route_congestion.png
+
+.. image:: ../doc/images/route_congestion.png
