@@ -213,25 +213,25 @@ Register            Expected   On a fault
 ==================  =========  ============================================================================
 
 The testbench run ``test=mbist`` read these values, with 71,373 cycles from the start command to done, on the RTL
-and on the synthesized and final netlists in sign-off run S4. The memories then hold the last March background, and
+and on the synthesized and final netlists in sign-off run S6. The memories then hold the last March background, and
 enabling a call clears its words, so traffic can follow without a reset.
 
 8 Power
 =======
 
-Sign-off run S4 (``runs/signoff_second.rst``) measured the power and the static IR drop of the signed-off layout at
+Sign-off run S6 (``runs/signoff_third.rst``) measured the power and the static IR drop of the signed-off layout at
 the typical corner, on the testbench's workload run (all 128 calls in traffic, ``clk`` at 8.334 ns). The table gives
 them with the limits.
 
 ==============================  ===========  ==================================================
-Figure                          S4           Limit
+Figure                          S6           Limit
 ==============================  ===========  ==================================================
-Core power at the workload      38.1 mW      none
-Static IR drop on ``VDD``       0.23%        1.6% at the workload (2% at 1.25 times its power)
-Static IR drop on ``VSS``       0.15%        1.6%
+Core power at the workload      39.0 mW      none
+Static IR drop on ``VDD``       0.22%        1.6% at the workload (2% at 1.25 times its power)
+Static IR drop on ``VSS``       0.16%        1.6%
 ==============================  ===========  ==================================================
 
-At 1.2 V the workload draws about 32 mA from ``VDD``. The drop was computed with the grid fed only at the six core
+At 1.2 V the workload draws about 33 mA from ``VDD``. The drop was computed with the grid fed only at the six core
 supply pads of each rail. The pads' own current and the power of the I/O supply, which charges the 10 pF board
 loads, were not measured.
 
@@ -280,26 +280,26 @@ Cell                      Protection
 10 Checks
 =========
 
-The table gives what was checked on the layout and its views, with the run that did it. Run S4 is the whole
-sign-off run on a clean checkout of commit 1f46faf (``runs/signoff_second.rst``), which ended with ``SIGNOFF PASS``,
-run N3 the timed MBIST runs on its final netlist (``runs/final_netlist_tests.rst``), and run H1 the hand-off run of
-``runs/handoff_first.rst``.
+The table gives what was checked on the layout and its views, with the run that did it. Run S6 is the whole
+sign-off run on a clean checkout of commit deab49a, release 1.1 (``runs/signoff_third.rst``), which ended with
+``SIGNOFF PASS``, run N4 the timed MBIST runs on its final netlist (``runs/final_netlist_tests.rst``), and run H3 the
+hand-off run of ``runs/handoff_first.rst``.
 
 ==================================  ==========================================================  ======================
 Check                               Result                                                      Run
 ==================================  ==========================================================  ======================
-DRC of the filled, seal-ringed GDS  no violation of the main and density rules                  S4
-LVS                                 no violation                                                S4
-Antennas and routing rules          none                                                        S4
-Static IR drop, power               0.23% on ``VDD``, 0.15% on ``VSS`` at 38.1 mW               S4
-Setup, slow corner                  +0.053 ns (func, mbist), +12.85 ns (shift)                  S4
-Hold, fast corner                   +0.102 ns                                                   S4
-Slew, capacitance, fanout           no violation                                                S4
-Port budgets                        met against the clock at the pin                            S4
-Equivalence of the final netlist    proved, with ``scan_en`` at 0                               S4
-MBIST on the final netlist          all 14 macros pass in the testbench run ``test=mbist``      S4 (gatesim)
-Timed MBIST, planted fault          pass with the slow-corner SDF, fault reported for S5 alone  N3
-Die                                 3367 x 2054 um, the outline of RTL freeze                   S4
+DRC of the filled, seal-ringed GDS  no violation of the main and density rules                  S6
+LVS                                 no violation                                                S6
+Antennas and routing rules          none                                                        S6
+Static IR drop, power               0.22% on ``VDD``, 0.16% on ``VSS`` at 39.0 mW               S6
+Setup, slow corner                  +0.519 ns (func, mbist), +12.20 ns (shift)                  S6
+Hold, fast corner                   +0.154 ns                                                   S6
+Slew, capacitance, fanout           no violation                                                S6
+Port budgets                        met against the clock at the pin                            S6
+Equivalence of the final netlist    proved, with ``scan_en`` at 0                               S6
+MBIST on the final netlist          all 14 macros pass in the testbench run ``test=mbist``      S6 (gatesim)
+Timed MBIST, planted fault          pass with the slow-corner SDF, fault reported for S5 alone  N4
+Die                                 3367 x 2054 um, the outline of RTL freeze                   S6
 Parasitics of sign-off              3 of 3 corners pass ``signoff run --only parasitics``       H1
 Pad tables                          64 bond pads, each on its port or rail, every supply pad    H1
                                     on the rail of its cell

@@ -155,3 +155,24 @@ The SDF step named 11 clock leaf buffers without loads in this layout (two in ru
 SRAM clock taps again, and a leaf buffer whose only loads moved to a tap is left in place. They cost eleven cells
 and their input load on the tree, and the timing of every sign-off mode passes with them. Removing them was not done.
 The runs took longer than N2 because a whole sign-off run shared the machine.
+
+7 Run N4 on release 1.1
+=======================
+
+``make checks-final`` ran in the clean checkout of whole sign-off run S5 (commit 6108487), on its final netlist and
+with the SDF written from its sign-off parasitics. Run S6 (commit deab49a, release 1.1) changed only the GDS fill, and
+its final DEF and netlist have the same SHA-256 as S5's, so the result holds for release 1.1. Every run passed.
+
+====================  ==========  =======  =========================================================================
+Run                   Result      Time     Figures
+====================  ==========  =======  =========================================================================
+``mbist``             pass        1121 s   71,373 cycles, 5,120 BIST writes and reads in each of the 14 macros, no
+                                           timing check failure after reset but 32 on synchronizer first stages
+``mbist_fault`` (S5)  pass        487 s    only S5's fail bit set, 71,373 cycles for each start, 10,240 BIST writes
+                                           and reads in each macro
+scan shift            pass        3 s      6,430 flip-flops in 7 chains of 918 to 919, 4,733 cycles at 40 ns
+reset outputs         pass                 ``tdm_tx``, ``ring_sdo`` and ``alarm`` known for 3 frames after reset
+====================  ==========  =======  =========================================================================
+
+The SDF step found no driver without a load, where run N3 named eleven clock leaf buffers: the layout stages now
+remove such cells (``runs/floorplan_1_1.rst``, section 6). The runs shared the machine with whole sign-off run S6.
