@@ -30,3 +30,5 @@ plan11_p4,2026-12-22,d122005,finish,0.165,0.000,0.071,2108 tracks,0,,,row plan 1
 plan11_p6,2026-12-22,d122005+,route,0.231,,,8939 tracks,0,,,P4 with whole strips kept free of logic; setup after detailed routing; see floorplan_1_1.rst
 plan11_p7,2026-12-22,d70623a+,route,-1.686,,0.309,10375 tracks,,,,north and south strips kept free, hold margin 0.12 ns from the tree on; stopped at global route; see floorplan_1_1.rst
 plan11_p9a,2026-12-22,6f7fa66,finish,0.518,0.000,0.154,1922 tracks,0,,,row 3's open column no gap and ECO taps taken back if worse; detailed route +0.540 ns against +0.537 ns; run on the flow of 6f7fa66 before its removal of unloaded cells was reordered (S5 on 6108487 gave the same DEF); see floorplan_1_1.rst
+signoff_s5,2026-12-22,6108487,signoff,0.519,0.000,0.154,,10,32001,785588,whole sign-off of row plan 1.1; SIGNOFF FAIL on the Metal5 density rule alone; see signoff_third.rst
+signoff_s6,2026-12-22,deab49a,signoff,0.519,0.000,0.154,,0,32001,785588,whole sign-off of release 1.1 with Metal5 fill over the SRAMs; SIGNOFF PASS with 29 checks; see signoff_third.rst

@@ -59,3 +59,28 @@ Mutants                       27 of 30, 18 of 20 in control          27 of 30, 1
 Coverage                      99.6% lines, 99.4% branches            99.6% lines, 99.4% branches
 Die                           3367 x 2054 um                         3367 x 2054 um
 ============================  =====================================  =====================================
+
+2 Run S6
+========
+
+``make signoff`` ran on a clean checkout of commit deab49a, whose only change against S5 is the Metal5 fill over the
+SRAMs, with an empty pending list. The final DEF and netlist have the same SHA-256 as those of S5. The run took 59
+minutes on 15 cores, with timed gate-level runs beside it for its first half. It signed off release 1.1:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 766 s
+   PASS  slack        60 of 60 items passed, 804 s
+   PASS  drc          3 of 3 items passed, 2348 s
+   PASS  mutants      2 of 2 items passed, 2422 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS pcmrx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   check-scan: PASS, 6430 flops in 7 chains of 918 to 919, heads and tails on the rising edge, 4733 cycles at 40 ns
+   check-reset: PASS netlist, tdm_tx, ring_sdo and alarm known for 3 frames after reset (375000 ns)
+   physical: spare_reach  PASS  farthest core point 177 um from a group, at (368, 1288), of 14364 points on a 10 um grid, at most 200
+   physical: loads        PASS  0 standard cells without a load outside the spare groups
+   check-physical: PASS (build/pnr/final.def)
+
+Every figure of S5's table stands for S6 too, with 0 DRC violations and the verdict ``SIGNOFF PASS`` with 29 checks
+passed. runs/signoff.csv holds the figures that S6 recorded. The main bench's eleven runs took 38.0 s in S6 and 50.0 s
+in S5: the figure follows the load of the machine.
