@@ -127,21 +127,21 @@ cases through them. The findings are listed below with the change that followed 
 No.   Failing case                                               Fix                                                         Covered by
 ====  =========================================================  ==========================================================  ==================================
 E1    Both generators of D1 have bits 0 and 4 set, so the two    The code bits are Gray-mapped onto the subsets,             model test ``test_free_distance``
-      branches out of a state carry subsets ``k`` and ``k xor    ``k = 2 y1 + (y1 xor y0)`` (specification 3.3, change C1   (5 on the direct map, 11 on the
+      branches out of a state carry subsets ``k`` and ``k xor    ``k = 2 y1 + (y1 xor y0)`` (specification 3.3, change C1    (5 on the direct map, 11 on the
       3``, which are neighbours on the level line. The free      in 9.2): the branches of a state carry subsets two apart,   Gray map); ``test=workload`` and
       squared distance was 5 level spacings, against 11 for the  and the free squared distance is 11                         ``test=bits6`` against the
       best 16-state code                                                                                                     regenerated model vectors
-E2    With ``mask[0]`` = 1 the codes 0x00 and 0x80 both stand   ``mask[0]`` must be 0 (specification 3.2, interface        model test
-      for level 0, in subsets 0 and 3, so a pair of branches     section on per-call words). The limits case keeps random    ``test_level_zero_is_not_permitted``
-      into one state can cost nothing and the decision between   configuration words, so the RTL stays bit-exact with the    on every line case
-      them is arbitrary                                          model there too
+E2    With ``mask[0]`` = 1 the codes 0x00 and 0x80 both          ``mask[0]`` must be 0 (specification 3.2, interface         model test
+      stand for level 0, in subsets 0 and 3, so a pair of        section on per-call words). The limits case keeps random    ``test_level_zero_is_not_permitted``
+      branches into one state can cost nothing and the           configuration words, so the RTL stays bit-exact with the    on every line case
+      decision between them is arbitrary                         model there too
 E3    The die in specification 9.1 did not follow from its       The derivation names the core corner at 362.88 um, the      floorplan step of every layout
       derivation: core plus 720 um is 3363.84 x 2050.56 um,      next multiple of the 30.24 um grid of sites, rows and       (``flow/floorplan.tcl`` prints
       not 3367 x 2054 um                                         tracks, and the rounding up to whole microns                the outline)
 E4    Starting utilization is 55.5%, not 56%: the core rounds    None. The outline was fixed at RTL freeze and is a limit    ``make check-physical`` (within one
       up to 352 rows, where 351 rows would give 56.05%           of the specification since, so the core keeps 352 rows.     point of 56%)
                                                                  The half point is the rounding up to whole rows
-E5    D2 left the global route over capacity and its setup       Open. The D2 row says so; the overflow, its places and     ``runs/layout_closure.rst``
+E5    D2 left the global route over capacity and its setup       Open. The D2 row says so; the overflow, its places and      ``runs/layout_closure.rst``
       negative, which the table did not say                      causes, and three attempts against it are recorded
 ====  =========================================================  ==========================================================  ==================================
 
@@ -201,4 +201,3 @@ P6    Row 4's largest pair, BMU logic in the seam strip, cannot  The counting sc
 P7    The stated shares 0.38, 0.28, 0.34 do not give 24, 18 and  9.3 gives the shares of E and M, whose rounded rows are 24  ``flow/floorplan.tcl`` prints the
       21 of 63 rows                                              and 18, with the rest (21) to V                             channel rows
 ====  =========================================================  ==========================================================  ==================================
-

@@ -151,21 +151,21 @@ has its own constraints (``pcmrx_func.sdc``, ``pcmrx_mbist.sdc``, ``pcmrx_shift.
 ======
 
 Seven chains hold every flip-flop of the three domains and run from ``scan_in[k]`` to ``scan_out[k]``. The table
-gives them as ``pcmrx_scan.chains`` of hand-off run H1 traced them on the final database.
+gives them as ``pcmrx_scan.chains`` of hand-off run H3 traced them on the final database of release 1.1.
 
 =====  ===============  ================  ==========  ============  ===============================
 Chain  Input            Output            Flip-flops  Falling edge  Domains in functional mode
 =====  ===============  ================  ==========  ============  ===============================
-0      ``scan_in[0]``   ``scan_out[0]``   905         0             ``clk``
-1      ``scan_in[1]``   ``scan_out[1]``   905         0             ``clk``
-2      ``scan_in[2]``   ``scan_out[2]``   905         0             ``clk``
-3      ``scan_in[3]``   ``scan_out[3]``   905         0             ``clk``, ``ring_clk``
-4      ``scan_in[4]``   ``scan_out[4]``   905         0             ``clk``, ``ring_clk``, ``tdm_bclk``
-5      ``scan_in[5]``   ``scan_out[5]``   905         0             ``clk``, ``tdm_bclk``
-6      ``scan_in[6]``   ``scan_out[6]``   904         9             ``clk``, ``tdm_bclk``
+0      ``scan_in[0]``   ``scan_out[0]``   919         0             ``clk``
+1      ``scan_in[1]``   ``scan_out[1]``   919         0             ``clk``
+2      ``scan_in[2]``   ``scan_out[2]``   918         0             ``clk``
+3      ``scan_in[3]``   ``scan_out[3]``   919         0             ``clk``, ``ring_clk``
+4      ``scan_in[4]``   ``scan_out[4]``   918         0             ``clk``, ``ring_clk``, ``tdm_bclk``
+5      ``scan_in[5]``   ``scan_out[5]``   919         0             ``clk``, ``ring_clk``, ``tdm_bclk``
+6      ``scan_in[6]``   ``scan_out[6]``   918         9             ``clk``, ``tdm_bclk``
 =====  ===============  ================  ==========  ============  ===============================
 
-The chains hold 6,334 flip-flops. The 60 flip-flops of the spare-cell groups, whose inputs are tied, are in no chain,
+The chains hold 6,430 flip-flops. The 60 flip-flops of the spare-cell groups, whose inputs are tied, are in no chain,
 and the file lists them at its end.
 
 A shift cycle moves every chain by one bit. Shift and capture both run on ``clk`` at 25 MHz, with the timing below,
@@ -180,9 +180,9 @@ The falling-edge flip-flops of the TDM inputs (nine) lead chain 6. They take ``s
 ``clk``, half a period after it changes, and pass it to the rising-edge flip-flops behind them in the next half
 period, so the chain still shifts one bit a cycle. No chain ends on the first stage of a synchronizer.
 
-A test pattern is loaded by one shift of the longest chain (905 cycles) with ``scan_en`` high, captured by one or
+A test pattern is loaded by one shift of the longest chain (919 cycles) with ``scan_en`` high, captured by one or
 more ``clk`` periods with ``scan_en`` low, and unloaded by the next shift. The polarity column of
-``pcmrx_scan.chains`` gives each flip-flop's value relative to the bit shifted in, and the H1 chains have no
+``pcmrx_scan.chains`` gives each flip-flop's value relative to the bit shifted in, and the H3 chains have no
 inversion.
 
 7 MBIST
@@ -300,10 +300,10 @@ Equivalence of the final netlist    proved, with ``scan_en`` at 0               
 MBIST on the final netlist          all 14 macros pass in the testbench run ``test=mbist``      S6 (gatesim)
 Timed MBIST, planted fault          pass with the slow-corner SDF, fault reported for S5 alone  N4
 Die                                 3367 x 2054 um, the outline of RTL freeze                   S6
-Parasitics of sign-off              3 of 3 corners pass ``signoff run --only parasitics``       H1
-Pad tables                          64 bond pads, each on its port or rail, every supply pad    H1
+Parasitics of sign-off              3 of 3 corners pass ``signoff run --only parasitics``       H3
+Pad tables                          64 bond pads, each on its port or rail, every supply pad    S6, ``make doc-pads``
                                     on the rail of its cell
-Read-back of the views              abstract, three timing models and both netlists read by     H1
+Read-back of the views              abstract, three timing models and both netlists read by     H3
                                     OpenROAD, with the same 37 signal ports
 ==================================  ==========================================================  ======================
 

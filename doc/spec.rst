@@ -558,8 +558,8 @@ C2    The register bank registers its read multiplexer, the memory     The worst
                                                                        multiplexer into ``response_data`` (-0.837 and
                                                                        -0.553 ns, wire-bound across band M)
 C3    Every datapath unit, and the register bank's hold, takes the     Layout run L5 (``runs/layout_closure.rst``):
-      datapath reset from a stage of its own (``reset_stage``), one     recovery -0.152 ns at 11 flops, the one reset tree
-      cycle after the synchronizer                                     running 6.6 ns through buffers from the
+      datapath reset from a stage of its own (``reset_stage``),        recovery -0.152 ns at 11 flops, the one reset tree
+      one cycle after the synchronizer                                 running 6.6 ns through buffers from the
                                                                        synchronizer to flops 1.1 mm away
 ====  ===============================================================  ==================================================
 

@@ -88,15 +88,15 @@ although it holds cells; from run P9 on only spaces narrower than a macro count 
 Detailed routing lost 0.32 ns against the global route in P4. The same netlist, timed once on its global routes and
 once on the extraction of its detailed routes, showed where (endpoints at the slow corner of func):
 
-================================================  ========  ========  ========
-Endpoint                                          GR (ns)   DR (ns)   Lost
-================================================  ========  ========  ========
-``u_est.g_lane[0].u_lane.u_multiplier.high_part``  +1.346    +0.322    1.024
-``u_regs.execute_status[0]``                       +1.566    +0.688    0.878
-``u_regs.register_data[27]``                       +1.562    +0.837    0.725
-``u_bmu.square_operand_q[1]``                      +1.155    +0.499    0.656
-``u_acs.sum_q[1][15]``                             +1.220    +0.814    0.406
-================================================  ========  ========  ========
+===================================================  ========  ========  ========
+Endpoint                                             GR (ns)   DR (ns)   Lost
+===================================================  ========  ========  ========
+``u_est.g_lane[0].u_lane.u_multiplier.high_part``    +1.346    +0.322    1.024
+``u_regs.execute_status[0]``                         +1.566    +0.688    0.878
+``u_regs.register_data[27]``                         +1.562    +0.837    0.725
+``u_bmu.square_operand_q[1]``                        +1.155    +0.499    0.656
+``u_acs.sum_q[1][15]``                               +1.220    +0.814    0.406
+===================================================  ========  ========  ========
 
 On the worst of them, a ``nand2b_1`` in lane 0's multiplier, in channel E under H0, drove 184 fF over 946 um of wire:
 one of its two loads, a cell of the same multiplier, stood in the north strip 219 um straight north, behind H0, and

@@ -121,3 +121,23 @@ corner, and ``sha256sum -c pcmrx.sha256`` passed on every file.
 
 The GDS of the hand-off is the filled, seal-ringed GDS that S4 signed off (SHA-256 ``76ac3cc1``). The manifest is in
 ``doc/release_1.0.rst``.
+
+6 Run H3 on release 1.1
+=======================
+
+Run H3 is ``make handoff`` on the build of whole sign-off run S6, in its clean checkout of commit deab49a, after the
+sign-off run. It took 230 s and wrote every view. The timing models read the same worst slack as sign-off at each
+corner, and ``sha256sum -c pcmrx.sha256`` passed on all 15 files.
+
+.. code-block:: text
+
+   handoff: slow_1p08V_125C worst slack max 0.518 worst slack min 0.415
+   handoff: typ_1p20V_25C worst slack max 3.595 worst slack min 0.261
+   handoff: fast_1p32V_m40C worst slack max 5.218 worst slack min 0.154
+   handoff: 6430 scan flops in 7 chains of 918 to 919, 60 flops outside
+   handoff: pcmrx.v links with 47284 instances, 37 signal and 0 supply ports
+   handoff: pcmrx_physical.v links with 80762 instances, 37 signal and 4 supply ports
+
+The GDS of the hand-off is the filled, seal-ringed GDS that S6 signed off (SHA-256 ``9ad5d2c3``). The abstract is
+byte for byte that of release 1.0, since the outline and the pins did not change. The manifest is in
+``doc/release_1.1.rst``.
