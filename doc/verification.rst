@@ -51,6 +51,12 @@ checked, because no command preceded it.
 A run can place a load edge within 50 ns of the start of a chosen bit period of the highways. The soft resets and the
 enables in traffic use this to land in the middle of a timeslot.
 
+A run that starts a case writes the configuration and the enables with the highways stopped and reads them back in
+frames 0 and 1, while the calls clear and the ring has nothing else to do. The ``workload`` run reads them back before
+frame 0, so that its activity, which gives the power figure, stays that of the recorded runs. A command that must
+find a broadcast in traffic done is loaded 1,365 ring periods (136.5 us) after the broadcast, because a broadcast
+takes one host cycle in each of at most 128 slots (124.8 us).
+
 1.3 Highway checker
 -------------------
 
@@ -306,7 +312,8 @@ The bench covers the following only in part or not at all.
 - Unknown values show only in the four-state simulator, which checks ``tdm_tx``, ``alarm`` and every ring response
   for them.
 - To keep all runs within their time, the reset runs and ``mbist`` check restarted calls up to vector frame 27,
-  ``rst_n`` up to frame 5 and ``bits6`` up to frame 33. ``workload`` and ``limits`` check their cases to the end.
+  ``rst_n`` and ``enable_midframe`` up to frame 2 and ``bits6`` up to frame 33. ``workload`` and ``limits`` check
+  their cases to the end.
 - Scan shift is not part of this bench. Test mode is run with ``scan_en`` at 0 and ``clk`` at the ring clock's rate.
 - No input reaches the time-out branch of the host memory engine, the default state of the MBIST controller or the
   zero arm of the lane's history select, whose index is at most 56. These lines stay uncovered, and sign-off's coverage

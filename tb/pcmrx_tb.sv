@@ -279,10 +279,19 @@ module pcmrx_tb;
     // Common steps
     // ------------------------------------------------------------------------
     // Traffic before a reset, and the vector frames checked after a restart:
-    // data bytes start at frame 25, so frame 27 shows three of them.
+    // data bytes start at frame 25, so frame 27 shows three of them. Frames 1
+    // to 24 all carry the idle byte, so a restart that only has to come up
+    // cleanly is followed to frame 2, the first after a symbol.
     localparam int RESET_FRAME      = 2;
     localparam int RESTART_FRAMES   = 28;
-    localparam int SHORT_RESTART    = 6;
+    localparam int SHORT_RESTART    = 3;
+
+    // A transfer takes 65 ring periods. A broadcast in traffic gets one host
+    // cycle a slot, so its 128 words are written within 128 slots of 117
+    // cycles (124.8 us). The next command is loaded a transfer after this
+    // wait, 136.5 us after the broadcast.
+    localparam int TRANSFER_PERIODS  = 65;
+    localparam int BROADCAST_PERIODS = 1300;
 
     localparam int          SAMPLE_CALLS      [3] = '{0, 77, 127};
     localparam logic [3:0]  UNKNOWN_OPS       [3] = '{4'd5, 4'd7, 4'd15};
@@ -347,6 +356,11 @@ module pcmrx_tb;
         word = u_highway.config_word(3);
         u_ring.memory_write(SPACE_BROADCAST, 0, 3, {idle, word[55:0]}, ST_OK);
         u_highway.call_idle = idle;
+    endtask
+
+    // Words 0 to 2 of M1 belong to the host alone, so they read back alike
+    // with the highways stopped or running.
+    task automatic check_configuration();
         foreach (SAMPLE_CALLS[i])
             for (int w = 0; w < 3; w++)
                 u_ring.check_memory(SPACE_M1, SAMPLE_CALLS[i], w, u_highway.config_word(w), '1);
@@ -355,8 +369,6 @@ module pcmrx_tb;
     task automatic enable_all();
         for (int r = 0; r < 4; r++)
             u_ring.write(REG_CALL_ENABLE + 12'(r), '1);
-        for (int r = 0; r < 4; r++)
-            u_ring.check_read(REG_CALL_ENABLE + 12'(r), '1);
     endtask
 
     task automatic check_enable(input logic [31:0] value);
@@ -518,8 +530,18 @@ module pcmrx_tb;
         u_ring.flush();
     endtask
 
+    task automatic check_setup();
+        u_ring.check_read(REG_ID, CHIP_ID);
+        check_configuration();
+        check_enable('1);
+    endtask
+
     // Reset, configuration and enables with the highways stopped before
-    // frame 0, then traffic from frame 0 with every call checked
+    // frame 0, then traffic from frame 0 with every call checked. The setup
+    // is read back in frames 0 and 1, which no command needs otherwise,
+    // unless setup_reads_first asks for it before frame 0.
+    bit setup_reads_first = 1'b0;
+
     task automatic start_case(input string name, input bit other_idle, output int frames, output bit ok);
         logic [7:0] idle;
         u_highway.load_case(name, ok);
@@ -536,11 +558,12 @@ module pcmrx_tb;
         end
 
         power_on();
-        u_ring.check_read(REG_ID, CHIP_ID);
         configure(idle);
         if (precoder_calls)
             configure_precoder_calls();
         enable_all();
+        if (setup_reads_first)
+            check_setup();
         check_active('0);
         u_ring.flush();
 
@@ -550,6 +573,8 @@ module pcmrx_tb;
             schedule_modes(LAST_FILL_FRAME + 1, PRECODER_TIMESLOT, PRECODER_TIMESLOT, EXPECT_NONE);
         alarm_quiet = 1'b1;
         u_highway.resume();
+        if (!setup_reads_first)
+            check_setup();
     endtask
 
     // Stop after the frame, so the registers are read with the scheduler idle
@@ -587,14 +612,13 @@ module pcmrx_tb;
         stop_after(frame + count);
     endtask
 
-    // A broadcast with the scheduler running gets one host cycle a slot and
-    // takes most of a frame, so nothing is loaded behind it until it is done.
+    // Nothing is loaded behind a broadcast in traffic until it is done
     task automatic broadcast_in_traffic(input int word, input logic [63:0] value);
         int ticket;
         u_ring.write(REG_MEM_DATA_LO, value[31:0]);
         u_ring.write(REG_MEM_DATA_HI, value[63:32]);
         u_ring.issue(OP_MEM_WRITE, memory_address(SPACE_BROADCAST, 0, word), '0, ST_OK, ticket);
-        u_ring.idle(2000);
+        u_ring.idle(BROADCAST_PERIODS);
     endtask
 
     // ------------------------------------------------------------------------
@@ -803,14 +827,14 @@ module pcmrx_tb;
         u_highway.wait_frame(RESET_FRAME + 1);
         u_highway.set_modes(0, 31, EXPECT_IDLE);
 
-        // reset in timeslot 20, then a command shifted from the third edge
-        u_highway.wait_bit((RESET_FRAME + 2) * FRAME_BITS + 20 * 8 + 1);
+        // reset in timeslot 20 of the next frame, then a command shifted from the third edge
+        u_highway.wait_bit((RESET_FRAME + 1) * FRAME_BITS + 20 * 8 + 1);
         #(77.0);
         rst_n = 1'b0;
         note("rst_n asserted");
         u_ring.forget();
         u_highway.set_modes(0, 31, EXPECT_NONE);
-        u_highway.wait_bit((RESET_FRAME + 2) * FRAME_BITS + 21 * 8);
+        u_highway.wait_bit((RESET_FRAME + 1) * FRAME_BITS + 21 * 8);
         u_highway.set_modes(0, 31, EXPECT_HIGH);
         #(1500.0);
         u_ring.idle(1);
@@ -823,11 +847,11 @@ module pcmrx_tb;
         u_ring.check_read(REG_ALARM_MASK, '0);
         u_ring.flush();
 
-        u_highway.wait_frame(RESET_FRAME + 3);
+        u_highway.wait_frame(RESET_FRAME + 2);
         u_highway.set_modes(0, 31, EXPECT_IDLE);
 
-        // register reset values, memories kept, no false underrun
-        u_highway.wait_frame(RESET_FRAME + 4);
+        // Register reset values and memories kept. A false underrun would
+        // stand in ALARM_CAUSE until the read at the end of the run.
         u_ring.check_read(REG_ALARM_CAUSE, '0);
         u_ring.check_read(REG_CONTROL, '0);
         u_ring.check_read(REG_IDLE_BYTE, 32'hFF);
@@ -839,7 +863,7 @@ module pcmrx_tb;
 
         // Every domain starts afresh as after power-up, which the workload run
         // follows to the end, so a few frames show a clean restart.
-        restart_in_traffic(RESET_FRAME + 6, SHORT_RESTART);
+        restart_in_traffic(RESET_FRAME + 3, SHORT_RESTART);
         check_clean_end('1);
         run_test_mode();
     endtask
@@ -1181,6 +1205,7 @@ module pcmrx_tb;
         u_ring.write(REG_CALL_ENABLE, 32'h1 << 5);
         u_ring.check_memory(SPACE_M1, 77, 2, setting, '1);
         u_ring.check_memory(SPACE_M1, 5, 0, u_highway.config_word(0), '1);
+        check_configuration();
         u_ring.flush();
 
         // disabled calls lose their active bit at once
@@ -1203,7 +1228,7 @@ module pcmrx_tb;
         u_ring.issue(OP_MEM_WRITE, memory_address(SPACE_BROADCAST, 0, 3), '0, ST_PENDING, ticket);
         u_ring.issue(OP_REG_READ, REG_ID, '0, ST_BUSY, ticket);
         u_ring.issue(OP_REG_WRITE, REG_ALARM_MASK, 32'hF, ST_BUSY, ticket);
-        u_ring.idle(2000);
+        u_ring.idle(BROADCAST_PERIODS - 2 * TRANSFER_PERIODS);
         u_ring.check_read(REG_ALARM_MASK, '0);
         u_ring.check_memory(SPACE_M1, 5, 3, 64'h6B00_0000_0000_0000, 64'hFF00_0000_0000_0000);
         u_ring.check_memory(SPACE_M1, 77, 3, 64'h6B00_0000_0000_0000, 64'hFF00_0000_0000_0000);
@@ -1235,6 +1260,7 @@ module pcmrx_tb;
 
         // bit clock stopped: broadcast, single words, read back
         configure(u_highway.config_idle());
+        check_configuration();
         setting = u_highway.config_word(1);
         pattern = 64'h96C3_5AA5_0FF0_3CC3;
         u_ring.memory_write(SPACE_M1, 40, 1, pattern, ST_OK);
@@ -1262,20 +1288,21 @@ module pcmrx_tb;
         u_ring.check_memory(SPACE_M1, 0, 0, u_highway.config_word(0), '1);
         u_ring.flush();
 
-        // released: the scheduler runs again and memory commands take the host cycle
-        u_highway.wait_frame(3);
+        // released in timeslot 8 of frame 2: from the next frame pulse the
+        // scheduler runs again and memory commands take the host cycle
+        load_at(2, 8 * 8);
         u_ring.write(REG_CONTROL, '0);
         u_ring.flush();
-        u_highway.wait_frame(4);
+        u_highway.wait_frame(3);
         u_highway.set_modes(0, 31, EXPECT_IDLE);
         u_highway.set_modes(0, 0, EXPECT_HIGH);
-        schedule_modes(5, 0, 0, EXPECT_IDLE);
+        schedule_modes(4, 0, 0, EXPECT_IDLE);
         u_ring.memory_write(SPACE_M1, 64, 2, setting, ST_OK);
         u_ring.check_memory(SPACE_M1, 64, 2, setting, '1);
         u_ring.memory_write(SPACE_M1, 64, 2, u_highway.config_word(2), ST_OK);
         u_ring.check_memory(SPACE_M1, 64, 2, u_highway.config_word(2), '1);
         u_ring.flush();
-        stop_after(5);
+        stop_after(4);
         check_clean_end('0);
     endtask
 
@@ -1344,11 +1371,11 @@ module pcmrx_tb;
         u_ring.flush();
         check_level("alarm after clearing", alarm, 1'b0);
 
-        // no cause comes back once the highways run in step again
+        // no cause comes back in a whole frame with the highways in step again
         alarm_quiet = 1'b1;
         u_highway.wait_frame(u_highway.frame + 1);
         u_highway.set_modes(0, 31, EXPECT_IDLE);
-        u_highway.wait_frame(u_highway.frame + 2);
+        u_highway.wait_frame(u_highway.frame + 1);
         u_ring.check_read(REG_ALARM_CAUSE, '0);
         u_ring.flush();
         u_highway.pause();
@@ -1372,7 +1399,7 @@ module pcmrx_tb;
         u_highway.idle_register = 8'h96;
         configure(u_highway.config_idle());
         u_ring.flush();
-        u_highway.limit_frames(4);
+        u_highway.limit_frames(SHORT_RESTART);
         u_highway.set_modes(0, 31, EXPECT_VECTOR);
         u_highway.set_modes(0, 0, EXPECT_HIGH);
         schedule_modes(1, 0, 0, EXPECT_VECTOR);
@@ -1382,6 +1409,7 @@ module pcmrx_tb;
         u_highway.set_bases(16, 31, 3);
         alarm_quiet = 1'b1;
         u_highway.resume();
+        check_configuration();
 
         // Each write lands in the middle of a timeslot. Timeslot 11 is left
         // out of the first write, because its slots straddle that moment,
@@ -1399,7 +1427,7 @@ module pcmrx_tb;
         check_enable('1);
         u_ring.flush();
 
-        stop_after(7);
+        stop_after(4 + SHORT_RESTART - 1);
         check_clean_end('1);
     endtask
 
@@ -1492,6 +1520,7 @@ module pcmrx_tb;
         u_highway.set_modes(0, 0, EXPECT_HIGH);
         alarm_quiet = 1'b1;
         u_highway.resume();
+        check_configuration();
         restart_in_traffic(1, RESTART_FRAMES);
         check_clean_end('1);
     endtask
@@ -1566,7 +1595,12 @@ module pcmrx_tb;
         #(1.0);
         $display("NOTE run %s, clk period %0.3f ns", test_name, clk_period);
         case (test_name)
-            "workload":        run_case("workload", 1'b1);
+            // The workload run reads its setup back before frame 0, so the
+            // activity that gives the power figure stays that of the recorded runs.
+            "workload": begin
+                setup_reads_first = 1'b1;
+                run_case("workload", 1'b1);
+            end
             "limits": begin
                 precoder_calls = 1'b1;
                 run_case("limits", 1'b0);
