@@ -338,6 +338,11 @@ the kind that sign-off runs. Both compile the probes and run every run with ``+p
 sign-off's main bench instead, with the eleven runs at the ports, and writes to ``build/bench_ports``.
 ``make bench-run TEST=NAME`` runs one. Logs and a result line for each run are written to ``build/bench``.
 
+The eleven runs of the main bench simulate 35.3 ms together (4.19 million ``clk`` cycles at 8.333 ns), and sign-off's
+bench check took 40.3 s over them in run B1 (``runs/bench_time.rst``), about 46 s at the load of run B0. That is above
+the 40 s that sign-off asks for. Six runs follow calls from a clear to their data bytes, and frames 1 to 24 after each
+clear, which carry only the idle byte, take most of their time.
+
 5 Own checks
 ============
 
