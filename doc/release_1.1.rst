@@ -121,4 +121,7 @@ DRC, LVS, antennas                          none                            S6
 - The mutant check at a release: the main bench alone catches 22 of 30 (``runs/mutants_tests.rst``), and the release
   run was not repeated.
 - The main bench's eleven runs took 38.0 s in S6 and 50.0 s in S5, against the 40 s that sign-off asks for; the
-  figure follows the load of the machine.
+  figure follows the load of the machine. Commit 15e9ee8, after the release commit, cuts the bench's simulated time
+  by 6% with every check kept and the coverage and mutant counts unchanged (run B1, ``runs/bench_time.rst``); six runs
+  must sit through 24 idle frames after a clear, so staying under 40 s at any load would mean moving checks between
+  runs, which was not done.

@@ -75,8 +75,11 @@ Open:
 - At a release the mutant check counts only the main bench, which catches 22 of 30 (run M5), below the bar of 26.
   None of its survivors over all modules changes a port of the chip (one is unreachable); the extra bench, with probes
   in the SRAM and clock gate cells, brings the count to 27 of 30. The release run was not repeated for release 1.1.
-- The main bench's eleven runs took 38.0 s in S6 and 50.0 s in S5, against the 40 s that sign-off asks for; the figure
-  follows the load of the machine.
+- The main bench's eleven runs took 38.0 s in S6 and 50.0 s in S5, against the 40 s that sign-off asks for; the
+  figure follows the load of the machine. Commit 15e9ee8, after the release commit, cuts the bench's simulated time
+  by 6% with every check kept and the coverage and mutant counts unchanged (run B1, `runs/bench_time.rst`); six runs
+  must sit through 24 idle frames after a clear, so staying under 40 s at any load would mean moving checks between
+  runs, which was not done.
 
 ## Building and testing
 
