@@ -192,3 +192,5 @@ Global route overflow      33,353 tracks     33,353 tracks
 
 Run L7 reran only the ECO and later stages on a copy of the build of S3, so its global route is that of S3.
 
+
+Row plan 1.1, which followed from the wire counts of run S4, is recorded in ``runs/floorplan_1_1.rst``.
