@@ -157,3 +157,10 @@ power check. The ``workload`` run simulates the same 5,293.837 us with the same 
 order before frame 0, so its power figure was not measured again. The runs of the extra bench (``rst_n`` and ``mbist_fault`` with
 ``+probes``) ran only inside the mutant check of B1, where they passed without a mutant, and the first ``rst_n`` again
 cut call 2's H1 status write.
+
+7 Gate-level runs
+=================
+
+The bench of commit 15e9ee8 (the change of B1 on release 1.1) also ran at gate level: ``signoff run signoff/pcmrx.toml
+--only lock,design,gatesim`` on the build of whole sign-off run S6 passed 22 of 22 items in 960 s, on the synthesized
+and final netlists of release 1.1.
