@@ -90,8 +90,8 @@ The test command, which `.ci/run` calls, is
 It runs the model's unit tests, sign-off on the sources (`lock`, `design`, `bench`, `coverage`, `mutants`), synthesis, the layout
 through global placement, the floorplan and scan target check, the scan shift and reset-output simulations,
 equivalence of the placed netlist with the RTL, and early sign-off of the placed design, and closes with a count of
-passed and failed steps. On a clean clone of commit 6108487 it passed all nine steps in 38 minutes on 15 cores, 31 of
-them in sign-off on the sources, with whole sign-off run S5 beside it.
+passed and failed steps. On a clean clone of commit ba49f99 (release 1.1 with the shortened bench) it passed all nine
+steps in 26 minutes on 15 cores, 24 of them in sign-off on the sources, with a gate-level sign-off run beside it.
 
 Other targets: `make synth`, `make place`, `make layout` (to the filled, seal-ringed GDS), `make handoff` (GDS, LEF,
 Liberty and SPEF at three corners, netlists, SDC of each mode, scan chains and checksums in `build/handoff/`,
