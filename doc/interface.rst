@@ -200,12 +200,16 @@ Bits     Field               Meaning
 3        ``adapt``           1 lets the estimator adapt its taps
 7:4      ``mu``              step field, the LMS shift is ``8 + mu``
 9:8      ``modulus``         precoder modulus: 0 none, 1 2^14, 2 2^15, 3 2^16
-15:10    zero
+10       ``hold_residual``   1 holds the residual taps 32 to 47 while ``adapt`` lets the echo taps adapt;
+                             0 adapts every tap, as release 1.1 does
+15:11    zero
 31:16    ``c1``              first precoder coefficient, signed, 14 fractional bits
 47:32    ``c2``              second precoder coefficient, signed, 14 fractional bits
 63:48    zero
 =======  ==================  =============================================================================
 
 Word 3 of H1 gives the call's status: the last error (15:0) and the error power (47:16), which is a running mean of the
-squared error with a time constant of 64 symbols. The packer's bit count is bits 41:39 of M1 word 3, so the far end
+squared error with a time constant of 64 symbols, and the copies of ``mu`` (51:48), ``adapt`` (52) and ``hold_residual``
+(53) that the estimator takes one symbol later. A change of ``adapt`` or ``hold_residual`` takes effect at the same
+symbol. The packer's bit count is bits 41:39 of M1 word 3, so the far end
 can tell fill from data.

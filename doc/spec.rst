@@ -67,7 +67,8 @@ ring. Their start values after reset are free, because every buffer is read rela
 
 For symbol ``n`` of call ``c`` the estimator has the received code ``a`` and the echo code ``d`` from the ingress word, the
 call's 48 taps, the 32 downstream codes ``H0[0..31]`` and the 24 decision codes ``H1D[0..23]`` of the history memories, and
-the last error ``err``, error power ``pw``, step field ``mu`` and adapt bit ``adapt`` from word 3 of H1. With
+the last error ``err``, error power ``pw``, step field ``mu``, adapt bit ``adapt`` and residual hold bit ``hold``
+from word 3 of H1. With
 ``p = sym32`` and ``q = sym24`` the samples are as follows.
 
 .. code-block:: text
@@ -78,11 +79,18 @@ the last error ``err``, error power ``pw``, step field ``mu`` and adapt bit ``ad
                              update sample  U[j] = lin(H1D[(q - 2 - (j - 32)) mod 24])
 
 The taps are updated first by delayed LMS, with the error of symbol ``n - 1``, and the filter then uses the updated taps.
+With ``adapt`` 0 every tap holds. With ``hold`` 1 (``hold_residual`` of the call's configuration, doc/interface.rst
+section 6) the residual taps 32 to 47 hold while the echo taps adapt, so that a call whose decisions are not yet
+reliable, at start-up or in a retrain, does not train its residual taps on wrong decisions. With ``hold`` 0 the update
+is that of release 1.1. ``hold`` reaches the estimator as ``adapt`` does, through word 3 of H1, and takes effect at the
+same symbol as a change of ``adapt``. Tap word 10 holds echo taps 30 and 31 and residual tap 32, so with ``hold`` 1 its
+first two taps adapt and its third holds.
 
 .. code-block:: text
 
    s        = 8 + mu
-   tap'[j]  = adapt ? sat20(tap[j] + ((err * U[j] + 2^(s-1)) >>> s)) : tap[j]
+   upd[j]   = adapt and not (hold and j >= 32)
+   tap'[j]  = upd[j] ? sat20(tap[j] + ((err * U[j] + 2^(s-1)) >>> s)) : tap[j]
    acc      = sum over j of tap'[j] * X[j]                 (fits 40 bits)
    est      = (acc + 2^15) >>> 16
    z        = sat16(lin(a) - est)
@@ -92,7 +100,8 @@ The estimator writes ``tap'`` back, writes ``d`` into ``H0[p]`` and passes ``z``
 3.2 Precoder inverse and branch metrics (BMU)
 ---------------------------------------------
 
-The BMU reads the call's level mask ``mask[127:0]``, configuration (``c1``, ``c2``, ``modulus``, ``mu``, ``adapt``) and
+The BMU reads the call's level mask ``mask[127:0]``, configuration (``c1``, ``c2``, ``modulus``, ``mu``, ``adapt``,
+``hold``) and
 precoder state (``z1``, ``z2``) from M1.
 
 .. code-block:: text
@@ -127,8 +136,8 @@ and a far candidate for each magnitude. It follows that the far candidate of an 
 and so set ``bm[k]`` and ``code[k]``, but is never the tentative decision, and the error sign that it carries is never
 used.
 
-The BMU writes ``dec`` into ``H1D[q]``, writes ``err'``, ``pw'`` and a copy of ``mu`` and ``adapt`` into word 3 of H1 (the
-estimator takes its step and adapt bit from there, one symbol later), writes the new precoder state ``z1' = z`` and
+The BMU writes ``dec`` into ``H1D[q]``, writes ``err'``, ``pw'`` and a copy of ``mu``, ``adapt`` and ``hold`` into word 3
+of H1 (the estimator takes its step, adapt and hold bits from there, one symbol later), writes the new precoder state ``z1' = z`` and
 ``z2' = z1`` into M1, and passes ``bm[0..3]`` and ``code[0..3]`` to the ACS.
 
 3.3 Trellis and add-compare-select (ACS)
@@ -331,7 +340,7 @@ T0 to T3   w       tap word ``4w + b`` of bank ``Tb``: taps ``3(4w+b)`` to ``3(4
                    39:20 and 59:40; taps 0 to 31 are echo taps, 32 to 47 residual taps; bits 63:60 are 0
 H0         w       downstream codes of slots ``8w`` to ``8w + 7``, slot ``j`` in bits ``8(j mod 8)+7:8(j mod 8)``
 H1         0 to 2  decision codes of slots ``8w`` to ``8w + 7`` (24 slots)
-H1         3       15:0 ``err``, 47:16 ``pw``, 51:48 ``mu``, 52 ``adapt``, 63:53 zero
+H1         3       15:0 ``err``, 47:16 ``pw``, 51:48 ``mu``, 52 ``adapt``, 53 ``hold``, 63:54 zero
 S0 to S5   w       survivor word of slot ``4b + w`` for macro ``Sb``
 M0         w       state metrics ``4w`` to ``4w + 3``, metric ``k`` in bits ``16(k mod 4)+15:16(k mod 4)``
 M1         0, 1    level mask bits 63:0 and 127:64
@@ -561,6 +570,11 @@ C3    Every datapath unit, and the register bank's hold, takes the     Layout ru
       datapath reset from a stage of its own (``reset_stage``),        recovery -0.152 ns at 11 flops, the one reset tree
       one cycle after the synchronizer                                 running 6.6 ns through buffers from the
                                                                        synchronizer to flops 1.1 mm away
+C4    Configuration word 2, bit 10 (``hold_residual``) holds the       A call whose decisions are not yet reliable
+      residual taps 32 to 47 while the echo taps adapt (3.1); the      (start-up, a retrain) trains its residual taps on
+      BMU copies it into bit 53 of H1 word 3 beside ``adapt``, and     wrong decisions. Release 1.2 makes the change in
+      each lane decodes from the step counter whether a correction     metal alone from the spare groups of release 1.1's
+      belongs to a residual tap                                        layout (``runs/eco_1_2.rst``)
 ====  ===============================================================  ==================================================
 
 9.3 Row plan 1.1
