@@ -71,6 +71,10 @@ check-scan: check-inputs
 	@printf '%s\n' +define+FUNCTIONAL $(CHECK_MODELS) tb/bondpad_70x70.sv $(CHECK_NETLIST) tb/scan_shift_tb.sv \
 	    > $(CHECK_DIR)/scan.f
 	@flops=$$(grep -E '$(CHECK_FLOP_CELLS)' $(CHECK_NETLIST) | grep -cvE '$(CHECK_SPARE_FLOPS)'); \
+	spares=$$(awk '/^[ \t]*sg13g2_df[a-z0-9_]*[ \t]+u_spare_/ { inside = 1; clock = "" } \
+	    inside && match($$0, /\.CLK\([^)]*\)/) { clock = substr($$0, RSTART, RLENGTH) } \
+	    inside && /;/ { if (clock != "" && clock !~ /_tie_/) used++; inside = 0 } END { print used + 0 }' $(CHECK_NETLIST)); \
+	echo "check-scan: $$spares spare flip-flops in use, on a clock and outside the chains"; \
 	start=$$(date +%s); \
 	$(CHECK_SIM) -f $(CHECK_DIR)/scan.f --top scan_shift_tb -nospecify +flops=$$flops \
 	    $$(cat $(CHECK_DIR)/scan_chains.args) > $(CHECK_DIR)/scan.log 2>&1; \

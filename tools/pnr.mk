@@ -113,8 +113,19 @@ $(PNR_DIR)/6_route.key: $(PNR_ROUTE_INPUTS) FORCE | $(PNR_DIR)
 	$(call pnr_key,$(if $(PNR_ANTENNA_HOLD),echo antenna repair held back; cat tools/pnr_antenna_hold.tcl;))
 $(PNR_DIR)/7_eco.key: $(PNR_ECO_INPUTS) FORCE | $(PNR_DIR)
 	$(pnr_key)
+ifeq ($(LAYOUT),eco)
+# Release 1.2: the gate-level patch on release 1.1's final database
+# ($(ECO_START)) stands in for the stages from the floorplan to the finish.
+# The netlist joins the key because it is the change's own synthesis, which
+# sign-off compares with the layout.
+PNR_ECO_PATCH_INPUTS := $(ECO_START).def $(ECO_PATCH) eco/apply_gates.tcl $(PNR_NETLIST) \
+                        $(PNR_SDC_FILES) $(PNR_COMMON) flow/supply_check.tcl flow/loads.tcl
+$(PNR_DIR)/8_finish.key: $(PNR_ECO_PATCH_INPUTS) FORCE | $(PNR_DIR)
+	$(pnr_key)
+else
 $(PNR_DIR)/8_finish.key: $(PNR_FINISH_INPUTS) FORCE | $(PNR_DIR)
 	$(pnr_key)
+endif
 
 # ----------------------------------------------------------------------------
 # Stage runs
@@ -236,8 +247,13 @@ $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.key | $(PNR_DIR)/6_route.odb
 	echo "pnr: ECO round $$choice kept"; \
 	for suffix in odb def log; do cp $(PNR_DIR)/7_eco_$$choice.$$suffix $(PNR_DIR)/7_eco.$$suffix; done
 
+ifeq ($(LAYOUT),eco)
+$(PNR_DIR)/8_finish.odb: $(PNR_DIR)/8_finish.key
+	$(call pnr_stage,8_finish,eco/apply_gates.tcl,$(ECO_START).odb,,,ECO_PATCH=$(ECO_PATCH))
+else
 $(PNR_DIR)/8_finish.odb: $(PNR_DIR)/8_finish.key | $(PNR_DIR)/7_eco.odb
 	$(call pnr_stage,8_finish,$(PNR_FINISH_STEPS),$(PNR_DIR)/7_eco.odb,$(PNR_CORNERS))
+endif
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -331,8 +347,8 @@ $(PNR_DIR)/final_views.odb: $(PNR_DIR)/8_finish.odb flow/views_db.tcl flow/setti
 	    || { echo "pnr: database of views FAILED, see $(PNR_DIR)/final_views.log"; rm -f $@; exit 1; }
 	@echo "pnr: $@ written"
 
-layout: $(PNR_DIR)/images/routed.png $(PNR_DIR)/images/route_congestion.png $(PNR_DIR)/final_report.log \
-        $(PNR_DIR)/final_views.odb
+layout: $(PNR_DIR)/images/routed.png $(if $(filter full,$(LAYOUT)),$(PNR_DIR)/images/route_congestion.png) \
+        $(PNR_DIR)/final_report.log $(PNR_DIR)/final_views.odb $(if $(filter eco,$(LAYOUT)),$(PNR_DIR)/eco_paths.log)
 
 # ----------------------------------------------------------------------------
 # Final timing on the extracted layout
@@ -346,6 +362,21 @@ $(PNR_DIR)/final_report.log: $(PNR_DIR)/8_finish.odb flow/report.tcl flow/macro_
 	    || { echo "pnr: final report FAILED, see $(PNR_DIR)/final_report.log"; rm -f $@; exit 1; }
 	@rm -f $(PNR_DIR)/final_report.odb $(PNR_DIR)/final_report.def
 	@grep -E '$(PNR_KEY_LINES)' $@ | grep -vE '^clock: .*u_mem_' || true
+
+# Slack through each spare cell of the patch, every mode and corner, on the
+# final report's extraction
+$(PNR_DIR)/eco_paths.log: $(PNR_DIR)/final_report.log eco/gate_paths.tcl $(ECO_PATCH)
+	@STAGE_INPUT=$(PNR_DIR)/final.odb STAGE_SCRIPTS=eco/gate_paths.tcl STAGE_OUTPUT=$(PNR_DIR)/eco_paths \
+	    STAGE_CORNERS="$(PNR_CORNERS)" STAGE_HOOKS="$(PNR_HOOKS)" STAGE_SPEF=$(PNR_DIR)/final.spef ECO_PATCH=$(ECO_PATCH) \
+	    $(LAYPNR) -exit -no_splash -threads $(PNR_THREADS) flow/run_stage.tcl > $(PNR_DIR)/eco_paths.log.new 2>&1 \
+	    || { tail -5 $(PNR_DIR)/eco_paths.log.new; echo "pnr: ECO path report FAILED"; exit 1; }
+	@rm -f $(PNR_DIR)/eco_paths.odb $(PNR_DIR)/eco_paths.def
+	@mv $(PNR_DIR)/eco_paths.log.new $@
+	@awk '/^eco path:/ { s = $$6; h = $$9; n++; \
+	        if (s == "none" || h == "none") { print "pnr: no timed path through " $$3 " in " $$4; bad++; next } \
+	        if (ws == "" || s + 0 < ws + 0) ws = s; if (wh == "" || h + 0 < wh + 0) wh = h } \
+	    END { if (n == 0) { print "pnr: no ECO path in the report"; exit 1 } if (bad) exit 1; \
+	          printf "pnr: %d ECO cell scenes, worst setup %s ns, worst hold %s ns through the patch\n", n, ws, wh }' $@
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -363,6 +394,7 @@ HANDOFF_MODES    := func shift mbist
 HANDOFF_DESIGN   := $(NAME).lef $(NAME).v $(NAME)_physical.v $(NAME)_scan.chains
 HANDOFF_ERRORS   := ^(Error|\[ERROR)
 HANDOFF_THREADS  ?= 4
+SIGNOFF_CONFIG   ?= signoff/$(NAME).toml
 
 # Settings of every hand-off session
 HANDOFF_ENV := PLATFORM_DIR=$(PLATFORM_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) \
@@ -396,7 +428,7 @@ handoff: $(FINAL_DIR)/$(NAME).gds $(PNR_DIR)/8_finish.odb $(PNR_DIR)/final_views
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_LOGS)
 
 	@echo "handoff: parasitics of sign-off into $(HANDOFF_SIGNOFF)"
-	@signoff run signoff/$(NAME).toml --only parasitics -j $(HANDOFF_THREADS) -D build=$(BUILD) --out $(HANDOFF_SIGNOFF) \
+	@signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(HANDOFF_THREADS) -D build=$(BUILD) --out $(HANDOFF_SIGNOFF) \
 	    > $(HANDOFF_LOGS)/parasitics.log 2>&1 \
 	    || { tail -5 $(HANDOFF_LOGS)/parasitics.log; echo "handoff: sign-off extraction FAILED"; exit 1; }
 	@grep -E '^PASS +parasitics' $(HANDOFF_LOGS)/parasitics.log \

@@ -125,7 +125,8 @@ bench-clean:
 GATES_DIR     ?= $(BUILD)/gates
 GATES_NETLIST ?= $(BUILD)/pnr/final.v
 GATES_CORNER  ?= slow_1p08V_125C
-GATES_SPEF    ?= $(BUILD)/signoff/parasitics/parasitics/$(GATES_CORNER).spef
+GATES_PARASITICS ?= $(BUILD)/signoff/parasitics
+GATES_SPEF    ?= $(GATES_PARASITICS)/parasitics/$(GATES_CORNER).spef
 GATES_SDF     ?= $(GATES_DIR)/final_slow.sdf
 GATES_SDF_RUN := $(GATES_DIR)/final_slow_func.sdf
 GATES_THREADS ?= 4
@@ -151,7 +152,7 @@ export PLATFORM_DIR
 # -----------------------------------------------------------------------------
 # The parasitics are the sign-off extraction's, from its own run folder.
 $(GATES_SPEF):
-	signoff run signoff/$(NAME).toml --only parasitics --out $(BUILD)/signoff/parasitics -D build=$(BUILD) -j $(GATES_THREADS) \
+	signoff run $(SIGNOFF_CONFIG) --only parasitics --out $(GATES_PARASITICS) -D build=$(BUILD) -j $(GATES_THREADS) \
 	    > $(GATES_DIR).parasitics.log 2>&1 || { tail -5 $(GATES_DIR).parasitics.log; exit 1; }
 	@test -s $@ || { echo "gates: sign-off wrote no $@, see $(GATES_DIR).parasitics.log"; exit 1; }
 
