@@ -468,6 +468,10 @@ them behind a rising-edge flip-flop, from which it takes its bit half a shift cy
 group holds the bit of the rising-edge flip-flop ahead of it, so a chain of N flip-flops with G falling-edge groups loads
 and unloads in N - G shift cycles. In the RTL the scan inputs drive nothing and the scan outputs are tied low.
 
+Release 1.2 takes its two new flip-flops (the copies of ``hold_residual`` in the BMU and the estimator, change C4) from
+the spare groups, whose flip-flops have no scan input. They stand outside the chains, which keep release 1.1's 6,430
+flip-flops, so in release 1.2 the chains hold every flip-flop but these two.
+
 7.2 MBIST
 ---------
 
@@ -574,7 +578,9 @@ C4    Configuration word 2, bit 10 (``hold_residual``) holds the       A call wh
       residual taps 32 to 47 while the echo taps adapt (3.1); the      (start-up, a retrain) trains its residual taps on
       BMU copies it into bit 53 of H1 word 3 beside ``adapt``, and     wrong decisions. Release 1.2 makes the change in
       each lane decodes from the step counter whether a correction     metal alone from the spare groups of release 1.1's
-      belongs to a residual tap                                        layout (``runs/eco_1_2.rst``)
+      belongs to a residual tap. The RTL and test changes are the      layout (``runs/eco_1_2.rst``)
+      diffs in ``eco/``, which the build applies to a copy of the
+      project; ``rtl/`` stays release 1.1's
 ====  ===============================================================  ==================================================
 
 9.3 Row plan 1.1

@@ -64,7 +64,6 @@ module estimator
     logic [31:0] power;
     logic [3:0]  mu;
     logic        adapt;
-    logic        hold_residual;
 
     // Sequence
     logic        step_start;
@@ -200,7 +199,6 @@ module estimator
             power <= '0;
             mu    <= '0;
             adapt <= 1'b0;
-            hold_residual <= 1'b0;
         end else begin
             if (start_symbol) begin
                 history[56] <= octet_to_code(echo_octet);
@@ -220,7 +218,6 @@ module estimator
                 power <= h1_rdata[47:16];
                 mu    <= h1_rdata[51:48];
                 adapt <= h1_rdata[52];
-                hold_residual <= h1_rdata[53];
             end
         end
     end
@@ -358,7 +355,6 @@ module estimator
             .error         (error),
             .mu            (mu),
             .adapt         (adapt),
-            .hold_residual (hold_residual),
             .t_rdata       (t_rdata),
             .tap_word      (tap_word[i]),
             .accumulator   (accumulator[i])

@@ -165,9 +165,33 @@ if {$decap_count == 0} {
 # ----------------------------------------------------------------------------
 # Spare-cell groups
 # ----------------------------------------------------------------------------
-set spares   {}
-set unplaced {}
-set untied   {}
+# A spare cell is used once a patch has connected one of its pins: an input
+# off the ties or an output with a net. Unused cells keep every input tied.
+proc tied_input {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+        return 1
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set spares      {}
+set spare_groups {}
+set spare_count 0
+set unplaced    {}
+set untied      {}
+set group_cells [dict create]
+set group_used  [dict create]
+set group_pins  [dict create]
+set ties        {}
 foreach inst [$block getInsts] {
     if {![string match u_spare_* [$inst getName]]} {
         continue
@@ -176,30 +200,72 @@ foreach inst [$block getInsts] {
         lappend unplaced [$inst getName]
         continue
     }
+    incr spare_count
     set box [$inst getBBox]
-    lappend spares [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 
-    # every input on a supply net or a tie cell's output
+    regexp {^(u_spare_[a-z]+_[0-9]+)_} [$inst getName] -> group
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+        lappend ties $inst
+        continue
+    }
+    dict incr group_cells $group
+    set used   0
+    set open   {}
     foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set net  [$iterm getNet]
-        set tied 0
-        if {$net ne "NULL"} {
-            if {[$net getSigType] in {POWER GROUND}} {
-                set tied 1
+        if {[$iterm isInputSignal]} {
+            dict incr group_pins $group
+            if {[$iterm getNet] eq "NULL"} {
+                lappend untied "[$inst getName]/[[$iterm getMTerm] getName] open"
+            } elseif {![tied_input $iterm]} {
+                set used 1
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
             }
-            foreach driver [$net getITerms] {
-                if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-                    set tied 1
-                }
-            }
-        }
-        if {!$tied} {
-            lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+        } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set used 1
         }
     }
+    if {$used} {
+        dict lappend group_used $group [$inst getName]
+    } else {
+        # the reach counts the cells left for the next patch
+        lappend spares [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        lappend spare_groups $group
+    }
+    if {$used && [llength $open] == 0} {
+        lappend untied "[$inst getName] drives a net with every input tied"
+    }
+}
+
+# Each group's ties take its spare inputs in order, tie_fanout at a time, so a
+# tie with fewer loads than that share gave loads to a patch.
+set tie_fanout 8
+set ties_taken {}
+foreach tie $ties {
+    regexp {^(u_spare_[a-z]+_[0-9]+)_tie_([0-9]+)$} [$tie getName] -> group index
+    set share [expr {min($tie_fanout, [dict get $group_pins $group] - $tie_fanout * $index)}]
+    set loads 0
+    foreach iterm [$tie getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        }
+    }
+    if {$loads < $share} {
+        lappend ties_taken [format "%s (%d of %d loads left)" [$tie getName] $loads $share]
+    }
+}
+
+set used_count 0
+dict for {group names} $group_used {
+    incr used_count [llength $names]
+    puts [format "physical: spare group %s: %d of %d cells used (%s), %d left" [string range $group 8 end] \
+        [llength $names] [dict get $group_cells $group] \
+        [join [lmap name $names {string range $name [string length $group]+1 end}] { }] \
+        [expr {[dict get $group_cells $group] - [llength $names]}]]
+}
+puts [format "physical: %d spare cells used in %d groups, %d of %d left" $used_count [dict size $group_used] \
+    [expr {[tcl::mathop::+ 0 {*}[dict values $group_cells]] - $used_count}] [tcl::mathop::+ 0 {*}[dict values $group_cells]]]
+foreach line $ties_taken {
+    puts "physical: tie cell whose loads a patch took: $line"
 }
 
 if {[llength $spares] == 0 && [llength $unplaced] == 0} {
@@ -224,9 +290,11 @@ if {[llength $spares] == 0 && [llength $unplaced] == 0} {
         }
     }
     set groups [dict create]
+    set group_name [dict create]
     for {set i 0} {$i < $count} {incr i} {
         lassign [lindex $spares $i] x0 y0 x1 y1
         set key [root $i]
+        dict set group_name $key [lindex $spare_groups $i]
         if {[dict exists $groups $key]} {
             lassign [dict get $groups $key] gx0 gy0 gx1 gy1 members
             dict set groups $key [list [expr {min($gx0, $x0)}] [expr {min($gy0, $y0)}] \
@@ -236,7 +304,7 @@ if {[llength $spares] == 0 && [llength $unplaced] == 0} {
         }
     }
 
-    set share      [expr {double($count + [llength $unplaced]) / $instance_count}]
+    set share      [expr {double($spare_count + [llength $unplaced]) / $instance_count}]
     set share_low  [expr {$spare_share - $spare_share_slack}]
     set share_high [expr {$spare_share + $spare_share_slack}]
     set problems   {}
@@ -244,17 +312,18 @@ if {[llength $spares] == 0 && [llength $unplaced] == 0} {
         lappend problems "[llength $unplaced] unplaced, such as [lindex $unplaced 0]"
     }
     if {[llength $untied] > 0} {
-        lappend problems "[llength $untied] inputs not tied, such as [lindex $untied 0]"
+        lappend problems "[llength $untied] open spare inputs or used cells with every input tied, such as [lindex $untied 0]"
     }
     if {$share < $share_low || $share > $share_high} {
         lappend problems [format "share outside %.1f%% to %.1f%%" [expr {100.0 * $share_low}] [expr {100.0 * $share_high}]]
     }
     verdict spares [expr {[llength $problems] == 0}] \
         [format "%d cells in %d groups, %.2f%% of %d instances%s" \
-            [expr {$count + [llength $unplaced]}] [dict size $groups] [expr {100.0 * $share}] $instance_count \
-            [expr {[llength $problems] ? ", but [join $problems {, }]" : ", inputs tied"}]]
+            [expr {$spare_count + [llength $unplaced]}] [dict size $group_cells] [expr {100.0 * $share}] $instance_count \
+            [expr {[llength $problems] ? ", but [join $problems {, }]" : ", unused inputs tied"}]]
 
     # farthest grid point of the core outside the macros from its nearest group
+    set group_reach [dict create]
     set worst       0.0
     set worst_point {0 0}
     set points      0
@@ -277,12 +346,17 @@ if {[llength $spares] == 0 && [llength $unplaced] == 0} {
             }
             incr points
             set nearest Inf
-            foreach group [dict values $groups] {
+            dict for {key group} $groups {
                 lassign $group gx0 gy0 gx1 gy1
                 set distance [expr {hypot(max(0.0, $gx0 - $x, $x - $gx1), max(0.0, $gy0 - $y, $y - $gy1))}]
                 if {$distance < $nearest} {
-                    set nearest $distance
+                    set nearest     $distance
+                    set nearest_key $key
                 }
+            }
+            set name [dict get $group_name $nearest_key]
+            if {![dict exists $group_reach $name] || $nearest > [dict get $group_reach $name]} {
+                dict set group_reach $name $nearest
             }
             if {$nearest > $worst} {
                 set worst       $nearest
@@ -290,8 +364,16 @@ if {[llength $spares] == 0 && [llength $unplaced] == 0} {
             }
         }
     }
+    dict for {group names} $group_used {
+        if {[dict exists $group_reach $group]} {
+            puts [format "physical: spare group %s reaches %.0f um with the cells it has left" \
+                [string range $group 8 end] [dict get $group_reach $group]]
+        } else {
+            puts "physical: spare group [string range $group 8 end] has no cell left and reaches nothing"
+        }
+    }
     verdict spare_reach [expr {$points > 0 && $worst <= $spare_reach_max}] \
-        [format "farthest core point %.0f um from a group, at (%.0f, %.0f), of %d points on a %.0f um grid, at most %.0f" \
+        [format "farthest core point %.0f um from a group's unused cells, at (%.0f, %.0f), of %d points on a %.0f um grid, at most %.0f" \
             $worst {*}$worst_point $points $reach_grid_step $spare_reach_max]
 }
 

@@ -1,10 +1,10 @@
 # ============================================================================
-# eco_1_2.patch
+# c4_gates.patch
 # Release 1.2 metal-only patch: hold of the residual taps
 # ============================================================================
 #
 # Written by hand from release 1.1's final netlist (commit deab49a) and the
-# RTL of change C4; flow/eco_patch.tcl applies it. Each cell block names a
+# RTL of change C4; eco/apply_gates.tcl applies it. Each cell block names a
 # spare cell, its group and the logic it takes over, then one line a pin:
 #
 #   PIN NET [was OLD]
