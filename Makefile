@@ -23,7 +23,7 @@ ECO_NETLIST   := $(ECO_DIR)/build/synth/$(NAME).v
 START_DEF_SHA := eeeedf968946f1b254cc5fe45c4335bcbb35280c4f01fb3675a9714502890c4c
 
 .PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-base signoff-sources signoff-sources-eco doc-images doc-pads \
-        eco-synth eco-place eco-layout eco-handoff eco-checks-final FORCE
+        eco-synth eco-place eco-start eco-layout eco-handoff eco-checks-final FORCE
 
 all: place
 
@@ -105,7 +105,7 @@ eco-place: $(ECO_NETLIST)
 # ----------------------------------------------------------------------------
 # Release 1.1's final DEF, rebuilt from this checkout, must be the one that
 # sign-off run S6 signed off before the patch goes on it.
-$(ECO_DIR)/start.ok: $(BUILD)/pnr/8_finish.odb
+$(ECO_DIR)/start.ok: $(BUILD)/pnr/8_finish.odb $(BUILD)/pnr/final_views.odb
 	@mkdir -p $(ECO_DIR)
 	@sum=$$(sha256sum $(BUILD)/pnr/final.def | cut -d' ' -f1); \
 	if [ "$$sum" != "$(START_DEF_SHA)" ]; then \
@@ -113,6 +113,8 @@ $(ECO_DIR)/start.ok: $(BUILD)/pnr/8_finish.odb
 	fi
 	@echo "eco: $(BUILD)/pnr/final.def is release 1.1's final DEF (SHA-256 $(START_DEF_SHA))"
 	@touch $@
+
+eco-start: $(ECO_DIR)/start.ok
 
 ECO_LAYOUT_VARS := LAYOUT=eco PNR_DIR=$(ECO_DIR)/pnr FINAL_DIR=$(ECO_DIR)/final PNR_NETLIST=$(ECO_NETLIST) \
                    ECO_START=$(BUILD)/pnr/final ECO_PATCH=$(ECO_PATCH) HANDOFF_DIR=$(ECO_DIR)/handoff \

@@ -201,3 +201,37 @@ P6    Row 4's largest pair, BMU logic in the seam strip, cannot  The counting sc
 P7    The stated shares 0.38, 0.28, 0.34 do not give 24, 18 and  9.3 gives the shares of E and M, whose rounded rows are 24  ``flow/floorplan.tcl`` prints the
       21 of 63 rows                                              and 18, with the rest (21) to V                             channel rows
 ====  =========================================================  ==========================================================  ==================================
+
+7 Review of change C4
+=====================
+
+Change C4 (specification, section 9.2) and its gate-level patch (``eco/c4_gates.patch``) were reviewed before the
+layout work against the requirements, the specification, the interface and this table, by working concrete cases
+through them: the bit's path from M1 word 2 to each lane's update select, a change in mid-call against ``adapt``, tap
+word 10 and lane 1's words, the step decode against the lane pipeline, ``rst_n`` and ``core_srst``, the clear token,
+MBIST and scan, the host's reads, and the new registers' clock, reset, fanout and hold. The review found the RTL and the
+patch to compute the specified update in every step and phase state, unreachable ones included. Its findings are listed
+below with the change that followed and the run that covers each.
+
+====  =========================================================  ==========================================================  ==================================
+No.   Failing case                                               Fix                                                         Covered by
+====  =========================================================  ==========================================================  ==================================
+Q1    A call with ``adapt`` 1 and bit 10 set holds taps 32 to    The model, the vectors and the bench follow C4 (the test    ``test=bits6`` of the copy's bench
+      47 from its second symbol in the RTL, while the model      diff ``eco/c4_test.diff``): the ``bits6`` run sets the bit  (``signoff/pcmrx_eco.toml``),
+      adapts them and the bench rejects bit 53 of H1 word 3;     from a call's start and in mid-call and checks H1 word 3    ``make model-test`` of the copy
+      no case set the bit, so a mutant that ignores it would     against the model
+      survive
+Q2    The equivalence check pairs registers by name, and the     The equivalence prover showed the patched netlist equal to  sign-off ``equiv`` and ``rtl``
+      two new registers are spare flip-flops with the groups'    the resynthesized RTL with its registers free; sign-off's
+      names                                                      ``equiv`` and ``rtl`` compare them in every release run
+Q3    Specification 7.1 says the chains hold every flip-flop,    7.1 names the two spare flip-flops outside the chains       ``make check-scan`` counts the
+      while the two new registers are non-scan spare cells                                                                   spare flip-flops in use (2)
+Q4    The RTL of the frozen design was edited in place, while    ``rtl/`` is release 1.1's again; the RTL and test changes   ``make eco-start`` checks the
+      an ECO keeps the frozen RTL and scripts, so that the       are diffs in ``eco/`` that the build applies to a copy,     rebuilt database by checksum; CI
+      database can be rebuilt, and carries its change as a       and the ECO has its own sign-off configuration              builds the copy through placement
+      patch applied to a copy
+Q5    Estimated from the release 1.1 parasitics, hold at the     Measured after routing: +0.180 ns at the fast corner        ``eco/gate_paths.tcl`` report,
+      estimator's new flip-flop is +0.032 ns, and three new      (``runs/eco_1_2.rst``); the router's antenna check finds    sign-off ``slack`` and ``antenna``
+      nets of 530 to 790 um can be repaired for antennas only    no violation on the new nets
+      by a change of layer
+====  =========================================================  ==========================================================  ==================================

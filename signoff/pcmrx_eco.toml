@@ -20,13 +20,15 @@ synth = "$build/eco/build/synth/pcmrx.v"
 odb   = "$build/eco/pnr/final_views.odb"
 gds   = "$build/eco/final/pcmrx.gds"
 
-# The start is release 1.1's final DEF, rebuilt from this checkout and shown
-# by its checksum to be the one that run S6 signed off. Only the signal
-# metals, their vias and the fill on them may differ.
+# The start is release 1.1's final database with every view, rebuilt from
+# this checkout, whose DEF the build shows by its checksum to be the one that
+# run S6 signed off. The cells, their places and the pins stay, and so do the
+# wires, vias and fill of the layers listed, the top metals; the signal
+# metals Metal1 to Metal5 and their vias may change.
 [frozen]
-start  = "$build/pnr/final.def"
+start  = "$build/pnr/final_views.odb"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.2 makes change C4 from the spare groups of release 1.1's layout in Metal1 to Metal5 alone"
 
 # ----------------------------------------------------------------------------
