@@ -347,7 +347,7 @@ $(PNR_DIR)/final_views.odb: $(PNR_DIR)/8_finish.odb flow/views_db.tcl flow/setti
 	    || { echo "pnr: database of views FAILED, see $(PNR_DIR)/final_views.log"; rm -f $@; exit 1; }
 	@echo "pnr: $@ written"
 
-layout: $(PNR_DIR)/images/routed.png $(if $(filter full,$(LAYOUT)),$(PNR_DIR)/images/route_congestion.png) \
+layout: $(PNR_DIR)/images/routed.png $(if $(filter eco,$(LAYOUT)),,$(PNR_DIR)/images/route_congestion.png) \
         $(PNR_DIR)/final_report.log $(PNR_DIR)/final_views.odb $(if $(filter eco,$(LAYOUT)),$(PNR_DIR)/eco_paths.log)
 
 # ----------------------------------------------------------------------------
