@@ -59,8 +59,8 @@ equiv-placed: $(BUILD)/pnr/4_place.v
 # The copy is made again when the diffs or the files they apply to change.
 # Its own make files synthesize and place it in $(ECO_DIR)/build, in an
 # environment cleared of this checkout's settings. Its design description for
-# sign-off names the copy's files from this root, where sign-off runs, and
-# points the bench at the copy's vectors.
+# sign-off names the copy's files from this root, where sign-off runs; the
+# copy's bench finds its vectors beside its own files.
 ECO_PARTS  := Makefile design.json rtl tb model tests tools flow constraints scripts signoff
 ECO_COPIED := $(shell find $(ECO_PARTS) -type f 2>/dev/null)
 ECO_ENV    := env -u BUILD -u NAME -u PNR_NETLIST -u PNR_SDC -u PLATFORM_DIR -u MAKEFLAGS -u MAKELEVEL
@@ -87,7 +87,6 @@ $(ECO_DIR)/design.json: $(ECO_SRC)/design.json
 	    bench["files"] = [src + "/" + f for f in bench["files"]]; \
 	    bench["inc"] = [src + "/" + f for f in bench["inc"]]; \
 	    bench["data"] = [src + "/" + f for f in bench["data"]]; \
-	    bench["plusargs"] = [p + " +cases=" + src + "/tests/cases/" for p in bench["plusargs"]]; \
 	    design["spec"] = "doc/spec.rst"; design["model"] = src + "/" + design["model"]; \
 	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@
 

@@ -88,7 +88,7 @@ top      = "pcmrx_tb"
 files    = ["$build/eco/src/tb/pcmrx_tb_pkg.sv", "$build/eco/src/tb/macro_probe.sv",
             "$build/eco/src/tb/read_gate_probe.sv", "$build/eco/src/tb/ring_host.sv",
             "$build/eco/src/tb/tdm_highway.sv", "$build/eco/src/tb/pcmrx_tb.sv", "$build/eco/src/tb/probe_binds.sv"]
-plusargs = ["+test=mbist_fault +probes +cases=$build/eco/src/tests/cases/", "+test=rst_n +probes +cases=$build/eco/src/tests/cases/"]
+plusargs = ["+test=mbist_fault +probes", "+test=rst_n +probes"]
 
 # ----------------------------------------------------------------------------
 # Power
