@@ -55,8 +55,8 @@ No global-route overflow before detailed    33,353 tracks (7,746 at     1,922 tr
 routing                                     plan 1.1's adjustments)
 Detailed routing within about 0.1 ns of     -0.674 against -0.109 ns    +0.540 against +0.537 ns    yes
 the global route's setup
-Setup after the ECO, no worse than 1.0      +0.053 ns                   +0.519 ns                     yes
-Hold after the ECO, no worse than 1.0       +0.102 ns                   +0.154 ns                      yes
+Setup after the ECO, no worse than 1.0      +0.053 ns                   +0.519 ns                   yes
+Hold after the ECO, no worse than 1.0       +0.102 ns                   +0.154 ns                   yes
 No cell without a load                      11 clock leaf buffers       none                        yes
 ==========================================  ==========================  ==========================  ============
 
@@ -77,11 +77,11 @@ The figures are those of run S6 unless the table names another run.
 ==========================================  ==============================  ======================================
 Figure                                      Value                           Source
 ==========================================  ==============================  ======================================
-Setup, worst mode and corner                +0.519 ns                         S6
-Hold, worst mode and corner                 +0.154 ns                          S6
+Setup, worst mode and corner                +0.519 ns                       S6
+Hold, worst mode and corner                 +0.154 ns                       S6
 Power at the workload                       39.0 mW                         S6
-Static IR drop                              0.22% on VDD, 0.16% on VSS                            S6
-Wire length                                 4.10 m, none on TopMetal                          S6
+Static IR drop                              0.22% on VDD, 0.16% on VSS      S6
+Wire length                                 4.10 m, none on TopMetal        S6
 Starting utilization                        56.07% of 1,015,154 um2         S6, ``check-physical``
 Logic cells, registers                      32,001 and 6,430                S6
 Mutants                                     27 of 30, 18 of 20 in control   S6 (main and extra bench)

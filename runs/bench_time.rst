@@ -13,7 +13,7 @@ Bench Time of the Main Testbench (B1)
 
 Both runs are ``signoff run signoff/pcmrx.toml --only lock,design,bench,coverage,mutants -j 4``, held to four cores
 with ``taskset`` and ``nice``. Run B0 is on commit ``582c99c`` (``build/so_before``), before any change, and run B1 on
-commit ``0f6e271`` (``build/so_after``). Other jobs shared the machine in both, at a load average of 6 to 23 on 15
+commit ``15e9ee8`` (``build/so_after``). Other jobs shared the machine in both, at a load average of 6 to 23 on 15
 cores, so the wall times of a run move with the load while its simulated time does not. The ``workload`` run, which
 simulates exactly the same in both, took 8.10 s in B0 and 6.48 s in B1. The instruction counts of section 5 were
 taken with ``valgrind --tool=callgrind`` on the two bench programs that B0 and B1 built, and do not depend on the load.
@@ -49,7 +49,7 @@ The rest was time that carried no check:
 3 Changes
 =========
 
-The table lists the changes of commit ``0f6e271`` and why each loses no check. Only ``tb/pcmrx_tb.sv`` changed.
+The table lists the changes of commit ``15e9ee8`` and why each loses no check. Only ``tb/pcmrx_tb.sv`` changed.
 
 =====================  ===============================  ========================================================
 Change                 Runs                             Why no check is lost
@@ -129,7 +129,7 @@ main bench would take about 46 s, and at that of S4 about 54 s.
 Coverage and the mutant counts did not change, and the same lines and branches stay uncovered.
 
 =========================================  ===================  ===================
-Figure                                     Run B0 (582c99c)     Run B1 (0f6e271)
+Figure                                     Run B0 (582c99c)     Run B1 (15e9ee8)
 =========================================  ===================  ===================
 bench check, 11 runs                       pass, 49 s           pass, 40 s
 line coverage (main bench alone)           99.626% (99.5%)      99.626% (99.5%)

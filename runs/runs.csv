@@ -32,4 +32,4 @@ plan11_p7,2026-12-22,d70623a+,route,-1.686,,0.309,10375 tracks,,,,north and sout
 plan11_p9a,2026-12-22,6f7fa66,finish,0.518,0.000,0.154,1922 tracks,0,,,row 3's open column no gap and ECO taps taken back if worse; detailed route +0.540 ns against +0.537 ns; run on the flow of 6f7fa66 before its removal of unloaded cells was reordered (S5 on 6108487 gave the same DEF); see floorplan_1_1.rst
 signoff_s5,2026-12-22,6108487,signoff,0.519,0.000,0.154,,10,32001,785588,whole sign-off of row plan 1.1; SIGNOFF FAIL on the Metal5 density rule alone; see signoff_third.rst
 signoff_s6,2026-12-22,deab49a,signoff,0.519,0.000,0.154,,0,32001,785588,whole sign-off of release 1.1 with Metal5 fill over the SRAMs; SIGNOFF PASS with 29 checks; see signoff_third.rst
-bench_b1,2026-12-22,0f6e271,bench,,,,,,,,main bench 37.7 to 35.3 ms simulated; sign-off bench check 49 s to 40 s at a lighter load; coverage and mutants unchanged; see bench_time.rst
+bench_b1,2026-12-22,15e9ee8,bench,,,,,,,,main bench 37.7 to 35.3 ms simulated; sign-off bench check 49 s to 40 s at a lighter load; coverage and mutants unchanged; see bench_time.rst
