@@ -23,7 +23,7 @@ ECO_NETLIST   := $(ECO_DIR)/build/synth/$(NAME).v
 START_DEF_SHA := eeeedf968946f1b254cc5fe45c4335bcbb35280c4f01fb3675a9714502890c4c
 
 .PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-base signoff-sources signoff-sources-eco doc-images doc-pads \
-        eco-synth eco-place eco-start eco-layout eco-handoff eco-checks-final FORCE
+        eco-synth eco-place eco-start eco-layout eco-equiv eco-handoff eco-checks-final FORCE
 
 all: place
 
@@ -129,6 +129,11 @@ eco-layout: $(ECO_DIR)/start.ok $(ECO_NETLIST) $(ECO_DIR)/design.json
 
 eco-handoff: eco-layout
 	$(MAKE) --no-print-directory handoff $(ECO_LAYOUT_VARS)
+
+# The patched final netlist against the copy's RTL
+eco-equiv: eco-layout
+	$(ECO_ENV) $(MAKE) -C $(ECO_SRC) --no-print-directory BUILD=$(abspath $(ECO_DIR)/build) \
+	    EQUIV_NETLIST=$(abspath $(ECO_DIR)/pnr/final.v) EQUIV_DIR=$(abspath $(ECO_DIR)/equiv) equiv
 
 eco-checks-final: eco-layout
 	$(MAKE) --no-print-directory checks-final $(ECO_CHECK_VARS)
