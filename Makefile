@@ -22,7 +22,7 @@ ECO_PATCH     ?= eco/c4_gates.patch
 ECO_NETLIST   := $(ECO_DIR)/build/synth/$(NAME).v
 START_DEF_SHA := eeeedf968946f1b254cc5fe45c4335bcbb35280c4f01fb3675a9714502890c4c
 
-.PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-base signoff-sources signoff-sources-eco doc-images doc-pads \
+.PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-base signoff-sources signoff-sources-eco doc-images doc-images-eco doc-pads \
         eco-synth eco-place eco-start eco-layout eco-equiv eco-handoff eco-checks-final FORCE
 
 all: place
@@ -186,6 +186,18 @@ doc-images: $(BUILD)/pnr/images/placed.png $(BUILD)/pnr/images/routed.png
 	for image in $(DOC_IMAGES); do \
 	    /usr/bin/convert $(BUILD)/pnr/images/$$image.png -resize 800x -colors 64 doc/images/$$image.png; \
 	done
+
+# Release 1.2: the routed die and the patch's region
+$(ECO_DIR)/pnr/images/region.png: $(ECO_DIR)/pnr/final.def eco/region_image.tcl $(ECO_PATCH)
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_DIR)/pnr/final.def IMAGE_LAYOUT=$@ ECO_PATCH=$(ECO_PATCH) \
+	    $(OPENROAD) -exit -no_init -no_splash -threads 4 eco/region_image.tcl > $(ECO_DIR)/pnr/images_region.log 2>&1
+	@test -s $@ || { echo "eco: no $@, see $(ECO_DIR)/pnr/images_region.log"; exit 1; }
+
+doc-images-eco: $(ECO_DIR)/pnr/images/region.png
+	mkdir -p doc/images
+	/usr/bin/convert $(ECO_DIR)/pnr/images/routed.png -resize 800x -colors 64 doc/images/routed.png
+	/usr/bin/convert $(ECO_DIR)/pnr/images/region.png -resize 1600x -colors 64 doc/images/eco_1_2_region.png
 
 # Pad tables of the integration notes, read from the final DEF
 doc-pads:
