@@ -11,6 +11,12 @@ PCMRX Verification
 1 Testbench
 ===========
 
+Release 1.2 (change C4, specification section 9.2) is made on a copy of the project: ``tb/``, ``model/`` and
+``tests/`` hold release 1.1's bench, model and vectors, and ``eco/c4_test.diff`` changes them for the residual hold.
+The build applies it in ``build/eco/src`` (``make eco-synth`` and the targets after it), and release 1.2's sign-off
+configuration runs the bench from there. What this document says of ``hold_residual``, ``writes.hex`` and
+``status.hex`` holds for that copy alone.
+
 The top-level testbench ``pcmrx_tb`` holds the chip as ``dut``, pad ring included, together with a highway driver and
 checker (``tdm_highway``), a register ring host (``ring_host``) and the clock generators. It is written from the
 specification and the interface description, drives the chip's ports and judges its outputs. Beyond the ports it sees
@@ -102,6 +108,9 @@ File             Contents
 ``frames.hex``   for frame ``f`` and timeslot ``t``, entries ``3(32f + t) + k`` of 32 bits: received octets
                  (``k`` = 0), echo octets (1) and expected ``tdm_tx`` octets (2), highway ``h`` in bits
                  ``8h+7:8h``
+``writes.hex``   ``bits6`` alone: the host's M1 word 2 writes to the calls of timeslot 8, one a line (frame,
+                 call, word and value)
+``status.hex``   ``bits6`` alone: entry ``4f + h`` is H1 word 3 of call ``32 + h`` after frame ``f``
 ===============  ==========================================================================================
 
 Frame 0 is the frame of the first frame pulse after every call was enabled with the highways stopped. A missing
@@ -146,6 +155,37 @@ In every frame from 2 to 32 the bench reads H1 word 3 of all four calls and M1 w
 onwards, while the words stand between two symbols. H1 word 3 must hold the error and error power of all symbols so far.
 M1 word 3 must hold ``z1`` and ``z2``, the call idle byte and, up to symbol 23, a start count equal to the number of
 symbols with the rest of the packer state zero.
+
+In the ``bits6`` run every call takes ``hold_residual`` 1 from the broadcast, so it holds its residual taps from its
+first symbol. The four calls of timeslot 8 take ``mu`` = 3 and a hold bit of their own, which the host writes into M1
+word 2 as the case's ``writes.hex`` gives. The writes of frame 0 go in ahead of the first symbol. A later write for
+frame ``f`` is loaded in the middle of timeslot 2 of frame ``f``, six timeslots before the call's BMU reads the word
+and more than twenty after it read the previous one, so the symbol of frame ``f`` is the first to see it and the
+estimator follows one symbol later through H1 word 3. The table gives the bits.
+
+=======  ==============================================================
+Call     ``hold_residual``
+=======  ==============================================================
+32       1 from the start
+33       1, then 0 from frame 8 and 1 from frame 14
+34       0, then 1 from frame 6, 0 from frame 20 and 1 from frame 24
+35       1 from the start
+=======  ==============================================================
+
+In every frame from 2 to 35 except 26 to 31, whose ring time the packer reads take, the bench reads H1 word 3 of the
+four calls from timeslot 11 on and compares all 64 bits with the case's ``status.hex``: the error, the error power and
+the copies of ``mu``, ``adapt`` and ``hold_residual``. The host cannot read a tap, but the error of each symbol
+follows from all 48, and the error power keeps a difference once it has appeared. At the line's step (``mu`` = 7) a
+tap that holds when it should adapt often moves the error by less than one unit for many symbols, hence the faster
+step of these calls.
+
+The residual taps lie in both lanes, in tap words 10, 12 and 14 of lane 0 and 11, 13 and 15 of lane 1, and tap word
+10 holds echo taps 30 and 31 and residual tap 32. Tap 32 first moves at symbol 2. Tap 31 first moves at symbol 32,
+because its update sample is the echo code of 32 symbols before, which the clear set to 0. A decode that also holds
+tap 31 can therefore show only from frame 33 on, and the run follows its case to the last frame (35). The unit tests
+of the model (``HoldCaseTests``) check that each of these faults changes at least one word that the run reads: the
+bit ignored, every tap held, tap 31 held, tap 32 adapting, tap 29 held or tap 33 adapting (lane 1 one step off),
+either lane ignoring the bit, and the copy taken one symbol early, one symbol late or from bit 52.
 
 The slot monitor is held to the slot schedule of the specification. The lower bound of each unit is the cycle of its
 last memory access or step plus one, and the upper bound is its budget. Every run that reads the maxima has run clear
@@ -213,7 +253,8 @@ asserts its reset at the fixed time that it uses without the probes.
 2 Runs
 ======
 
-The runs are listed below with the findings of the design review and the rules that each one covers. Under the
+The runs are listed below with the findings of the design review, the changes of specification 9.2 and the rules
+that each one covers. Under the
 reset rule each reset is set alone while calls are in traffic, and every release is followed by an access at once.
 The alarm rule and the ring protocol are those of the interface description.
 
@@ -230,9 +271,11 @@ Run                  Stimulus                                    Checks         
                      step) as above; calls 40 to 43 with the     metrics wrapping; error, error power,     moduli
                      settings of section 1.6                     ``z1``, ``z2`` and start count of calls
                                                                  40 to 43 in frames 2 to 32
-``bits6``            case ``bits6`` (6 bits a symbol) as above;  every byte, so the fill pattern; bit      m2, S4
-                     M1 word 3 of calls 0, 37 and 62 read in     count, byte flag, start count and
-                     traffic                                     pending byte against the packer's rule
+``bits6``            case ``bits6`` (6 bits a symbol, residual   every byte, so the fill pattern; bit      m2, S4, C4
+                     taps held) as above; M1 word 3 of calls 0,  count, byte flag, start count and
+                     37 and 62 read in traffic; word 2 of calls  pending byte against the packer's rule;
+                     32 to 35 written in traffic (section 1.6)   H1 word 3 of calls 32 to 35 in 28
+                                                                 frames against the model
 ``rst_n``            ``rst_n`` asserted in timeslot 13 (with     ``tdm_tx`` high in reset and until the    R4, R5, m4,
                      ``+probes`` 1 ns into the cycle of the      next frame pulse; with ``+probes`` H1     reset rule
                      first H1 status write in timeslots 2 to     word 3 of that call keeps the word of
@@ -292,6 +335,31 @@ Run                  Stimulus                                    Checks         
                                                                  ``mbist``
 ===================  ==========================================  ========================================  =============
 
+2.1 Residual hold on bad inputs
+-------------------------------
+
+The hold checks of the ``bits6`` run were seen to fail on the copies below, each with one change to the RTL or to the
+case, made in a scratch folder and not kept. The copies are not in the repository, so the table cannot be rerun from
+it; they were run once, when the checks were written, and not again on the release commit. Each ran in the two-state build of the main bench. Frames are those of
+the first failing H1 read.
+
+===========================================================  ==============================================  =======
+Bad input                                                    First failure                                   Errors
+===========================================================  ==============================================  =======
+estimator never loads ``hold_residual`` (bit ignored)        call 32, error in frame 3                       104
+lane 0's ``RESIDUAL_STEP`` one phase early (tap 31 held)     call 33, error in frame 33                      8
+lane 0's ``RESIDUAL_STEP`` one phase late (tap 32 adapts)    call 32, error in frame 3                       101
+lane 0 ignores the bit                                       call 32, error in frame 3                       101
+lane 1 ignores the bit                                       call 32, error in frame 4                       101
+lane 1's residual step five phases early (tap 29 held)       call 33, error in frame 32                      13
+lane 1's residual step two phases late (tap 33 adapts)       call 32, error in frame 4                       99
+BMU writes the copy into bit 54 of H1 word 3                 call 32, copy in frame 2                        202
+BMU takes bit 9 of word 2 as the hold bit                    call 32, copy in frame 2                        202
+estimator takes the hold bit from bit 52 (``adapt``)         call 34, error in frame 3                       47
+``writes.hex``: call 33 cleared in frame 9, not 8            call 33, copy in frame 8                        21
+``writes.hex``: call 33 cleared in frame 7, not 8            call 33, copy in frame 7                        23
+===========================================================  ==============================================  =======
+
 3 Limits
 ========
 
@@ -311,9 +379,14 @@ The bench covers the following only in part or not at all.
   ``tdm_srst`` reach the core through the ring handshake, so their cycle within the slot is not chosen.
 - Unknown values show only in the four-state simulator, which checks ``tdm_tx``, ``alarm`` and every ring response
   for them.
-- To keep all runs within their time, the reset runs and ``mbist`` check restarted calls up to vector frame 27,
-  ``rst_n`` and ``enable_midframe`` up to frame 2 and ``bits6`` up to frame 33. ``workload`` and ``limits`` check
-  their cases to the end.
+- To keep all runs within their time, the reset runs and ``mbist`` check restarted calls up to vector frame 27, and
+  ``rst_n`` and ``enable_midframe`` up to frame 2. ``workload``, ``limits`` and ``bits6`` check their cases to the
+  end.
+- The residual hold is seen only through H1 word 3 of calls 32 to 35 and through the bytes of every call, since the
+  host cannot read a tap. A decode that also holds tap 31 shows only in the reads of frames 33 to 35 (8 of their 12
+  words differ under that fault). No run combines ``hold_residual`` 1 with ``adapt`` 0, which the unit tests of the
+  model cover, and no word 2 write is aimed at the cycles around the call's BMU read, whose order the interface
+  description leaves free (section 3.3).
 - Scan shift is not part of this bench. Test mode is run with ``scan_en`` at 0 and ``clk`` at the ring clock's rate.
 - No input reaches the time-out branch of the host memory engine, the default state of the MBIST controller or the
   zero arm of the lane's history select, whose index is at most 56. These lines stay uncovered, and sign-off's coverage
