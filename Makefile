@@ -22,7 +22,7 @@ ECO_PATCH     ?= eco/c4_gates.patch
 ECO_NETLIST   := $(ECO_DIR)/build/synth/$(NAME).v
 START_DEF_SHA := eeeedf968946f1b254cc5fe45c4335bcbb35280c4f01fb3675a9714502890c4c
 
-.PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-base signoff-sources signoff-sources-eco doc-images doc-images-eco doc-pads \
+.PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-base signoff-sources signoff-sources-eco eco-model-test doc-images doc-images-eco doc-pads \
         eco-synth eco-place eco-start eco-layout eco-equiv eco-handoff eco-checks-final FORCE
 
 all: place
@@ -94,6 +94,10 @@ $(ECO_NETLIST): $(ECO_SRC)/design.json
 	$(ECO_ENV) $(MAKE) -C $(ECO_SRC) --no-print-directory BUILD=$(abspath $(ECO_DIR)/build) synth
 
 eco-synth: $(ECO_NETLIST)
+
+# The copy's model unit tests, with the residual hold
+eco-model-test: $(ECO_SRC)/design.json
+	$(ECO_ENV) $(MAKE) -C $(ECO_SRC) --no-print-directory BUILD=$(abspath $(ECO_DIR)/build) model-test
 
 # The changed RTL through placement, the all-layer flow's first stages
 eco-place: $(ECO_NETLIST)

@@ -61,6 +61,7 @@ step "scan shift"           make --no-print-directory check-scan
 step "reset outputs"        make --no-print-directory check-reset
 step "equivalence"          make --no-print-directory equiv-placed
 step "early sign-off"       signoff_early
+step "change: model tests"    make --no-print-directory eco-model-test
 step "change: synthesis"    make --no-print-directory eco-synth
 step "change: placement"    make --no-print-directory eco-place
 step "change: sign-off sources" signoff_sources_eco
