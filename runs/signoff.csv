@@ -26,6 +26,7 @@ pcmrx_eco,exceptions,31
 pcmrx_eco,hold_slack_ns,0.153806
 pcmrx_eco,max_delays_ns,244.999
 pcmrx_eco,period_ns,8.333
+pcmrx_eco,power_mw,39.0726
 pcmrx_eco,setup_slack_ns,0.519153
 pcmrx_eco,synth_cells,34100
 pcmrx_eco,timed_endpoints,73069
