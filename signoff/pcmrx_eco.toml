@@ -31,6 +31,28 @@ keep   = ["base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.2 makes change C4 from the spare groups of release 1.1's layout in Metal1 to Metal5 alone"
 
+# A metal-only change adds, removes, resizes and moves no cell; the nets it
+# reroutes are recorded with the run's figures
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value  = "nets_rerouted"
+
 # ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
