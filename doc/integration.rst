@@ -17,13 +17,16 @@ pads on each edge. The core runs from one 1.2 V supply (``VDD``, ``VSS``) and th
 (``doc/spec.rst``) and the PCMRX Interface (``doc/interface.rst``). These notes give what a board, a package and a
 tester need on top of them.
 
-The design is not signed off. Every figure below names the run that gave it, and the open items stand in
-``signoff/pending``.
+Release 1.2 (``doc/release_1.2.rst``) is release 1.1's layout with change C4 of the specification (section 9.2),
+made in Metal1 to Metal5 from the spare groups; its sign-off run ended with ``SIGNOFF PASS``. The pads, pins,
+abstract, supplies, scan chains and top metals are those of release 1.1. Every figure below names the run that gave
+it; release 1.1's figures are kept where release 1.2 did not change them.
 
 1.1 Hand-off views
 ------------------
 
-``make handoff`` writes the views below into ``build/handoff/`` from the final layout database. The parasitics are
+``make eco-handoff`` writes the views below of release 1.2 into ``build/eco/handoff/`` from the patched layout
+database, and ``make handoff`` those of release 1.1 into ``build/handoff/``. The parasitics are
 the ones that the sign-off command extracts for its own timing, one file for each corner, and each timing model is
 written in a session that has only its own corner loaded.
 
@@ -165,8 +168,14 @@ Chain  Input            Output            Flip-flops  Falling edge  Domains in f
 6      ``scan_in[6]``   ``scan_out[6]``   918         9             ``clk``, ``tdm_bclk``
 =====  ===============  ================  ==========  ============  ===============================
 
-The chains hold 6,430 flip-flops. The 60 flip-flops of the spare-cell groups, whose inputs are tied, are in no chain,
-and the file lists them at its end.
+The chains hold 6,430 flip-flops. The 60 flip-flops of the spare-cell groups are in no chain, and the file lists
+them at its end. In release 1.2 two of them carry logic: ``u_spare_e_6_dfrbpq_1_0`` holds ``u_est.hold_residual`` and
+``u_spare_m_4_dfrbpq_1_0`` holds ``u_bmu.hold_residual_q``, clocked and reset with the units they join. A spare
+flip-flop has no scan input, so these two registers are neither loaded nor observed by a scan pattern; a tester
+reaches them through configuration word 2 and H1 word 3 (PCMRX Interface, section 6). ``make check-scan`` on release
+1.2's final netlist reported the two (``2 spare flip-flops in use, on a clock and outside the chains``) and shifted
+every chain end to end. The other 58 keep their inputs tied. The chains file of release 1.2 (hand-off run H4) is
+that of release 1.1, byte for byte.
 
 A shift cycle moves every chain by one bit. Shift and capture both run on ``clk`` at 25 MHz, with the timing below,
 which ``pcmrx_shift.sdc`` constrains.
@@ -219,17 +228,17 @@ enabling a call clears its words, so traffic can follow without a reset.
 8 Power
 =======
 
-Sign-off run S6 (``runs/signoff_third.rst``) measured the power and the static IR drop of the signed-off layout at
-the typical corner, on the testbench's workload run (all 128 calls in traffic, ``clk`` at 8.334 ns). The table gives
-them with the limits.
+Sign-off runs S6 (release 1.1, ``runs/signoff_third.rst``) and S7 (release 1.2, ``runs/eco_1_2.rst``) measured the
+power and the static IR drop of the layout at the typical corner, on the testbench's workload run (all 128 calls in
+traffic, ``clk`` at 8.334 ns). The table gives them with the limits.
 
-==============================  ===========  ==================================================
-Figure                          S6           Limit
-==============================  ===========  ==================================================
-Core power at the workload      39.0 mW      none
-Static IR drop on ``VDD``       0.22%        1.6% at the workload (2% at 1.25 times its power)
-Static IR drop on ``VSS``       0.16%        1.6%
-==============================  ===========  ==================================================
+==============================  ===========  ===========  ==================================================
+Figure                          S6           S7           Limit
+==============================  ===========  ===========  ==================================================
+Core power at the workload      39.03 mW     39.07 mW     none
+Static IR drop on ``VDD``       0.22%        0.22%        1.6% at the workload (2% at 1.25 times its power)
+Static IR drop on ``VSS``       0.16%        0.16%        1.6%
+==============================  ===========  ===========  ==================================================
 
 At 1.2 V the workload draws about 33 mA from ``VDD``. The drop was computed with the grid fed only at the six core
 supply pads of each rail. The pads' own current and the power of the I/O supply, which charges the 10 pF board
@@ -280,30 +289,33 @@ Cell                      Protection
 10 Checks
 =========
 
-The table gives what was checked on the layout and its views, with the run that did it. Run S6 is the whole
-sign-off run on a clean checkout of commit deab49a, release 1.1 (``runs/signoff_third.rst``), which ended with
-``SIGNOFF PASS``, run N4 the timed MBIST runs on its final netlist (``runs/final_netlist_tests.rst``), and run H3 the
-hand-off run of ``runs/handoff_first.rst``.
+The table gives what was checked on the layout of release 1.2 and its views, with the run that did it. Run S8 is the
+whole sign-off run (``make signoff``) on a clean checkout of commit 865b90e, release 1.2 (``doc/release_1.2.rst``),
+which ended with ``SIGNOFF PASS``; runs N6 and H5 are ``make eco-checks-final`` and ``make eco-handoff`` on its build.
 
 ==================================  ==========================================================  ======================
 Check                               Result                                                      Run
 ==================================  ==========================================================  ======================
-DRC of the filled, seal-ringed GDS  no violation of the main and density rules                  S6
-LVS                                 no violation                                                S6
-Antennas and routing rules          none                                                        S6
-Static IR drop, power               0.22% on ``VDD``, 0.16% on ``VSS`` at 39.0 mW               S6
-Setup, slow corner                  +0.519 ns (func, mbist), +12.20 ns (shift)                  S6
-Hold, fast corner                   +0.154 ns                                                   S6
-Slew, capacitance, fanout           no violation                                                S6
-Port budgets                        met against the clock at the pin                            S6
-Equivalence of the final netlist    proved, with ``scan_en`` at 0                               S6
-MBIST on the final netlist          all 14 macros pass in the testbench run ``test=mbist``      S6 (gatesim)
-Timed MBIST, planted fault          pass with the slow-corner SDF, fault reported for S5 alone  N4
-Die                                 3367 x 2054 um, the outline of RTL freeze                   S6
-Parasitics of sign-off              3 of 3 corners pass ``signoff run --only parasitics``       H3
+DRC of the filled, seal-ringed GDS  no violation of the main and density rules                  S8
+LVS                                 no violation                                                S8
+Antennas and routing rules          none                                                        S8
+Frozen against release 1.1          no change of base layers, pins, pin order, outline or the   S8
+                                    top metals; no cell added, removed, resized or moved
+Static IR drop, power               0.22% on ``VDD``, 0.16% on ``VSS`` at 39.07 mW              S8
+Setup, slow corner                  +0.519 ns (func, mbist), +12.20 ns (shift)                  S8
+Hold, fast corner                   +0.154 ns                                                   S8
+Slew, capacitance, fanout           no violation                                                S8
+Port budgets                        met against the clock at the pin                            S8
+Equivalence of the final netlist    proved against synthesis of the changed RTL and against     S8
+                                    the RTL, with ``scan_en`` at 0
+MBIST on the final netlist          all 14 macros pass in the testbench run ``test=mbist``      S8 (gatesim)
+Timed MBIST, planted fault          pass with the slow-corner SDF, fault reported for S5 alone  N6
+Scan shift, reset outputs           every chain shifted end to end; outputs known after reset   S8, N6
+Die                                 3367 x 2054 um, the outline of RTL freeze                   S8
+Parasitics of sign-off              3 of 3 corners pass ``signoff run --only parasitics``       H5
 Pad tables                          64 bond pads, each on its port or rail, every supply pad    S6, ``make doc-pads``
-                                    on the rail of its cell
-Read-back of the views              abstract, three timing models and both netlists read by     H3
+                                    on the rail of its cell; pins and pads unchanged in S8
+Read-back of the views              abstract, three timing models and both netlists read by     H5
                                     OpenROAD, with the same 37 signal ports
 ==================================  ==========================================================  ======================
 

@@ -33,3 +33,7 @@ plan11_p9a,2026-12-22,6f7fa66,finish,0.518,0.000,0.154,1922 tracks,0,,,row 3's o
 signoff_s5,2026-12-22,6108487,signoff,0.519,0.000,0.154,,10,32001,785588,whole sign-off of row plan 1.1; SIGNOFF FAIL on the Metal5 density rule alone; see signoff_third.rst
 signoff_s6,2026-12-22,deab49a,signoff,0.519,0.000,0.154,,0,32001,785588,whole sign-off of release 1.1 with Metal5 fill over the SRAMs; SIGNOFF PASS with 29 checks; see signoff_third.rst
 bench_b1,2026-12-22,15e9ee8,bench,,,,,,,,main bench 37.7 to 35.3 ms simulated; sign-off bench check 49 s to 40 s at a lighter load; coverage and mutants unchanged; see bench_time.rst
+eco_e1,2026-12-22,e2a4e0c+,signoff,0.519,,0.154,,0,,,release 1.2 ECO layout; whole sign-off 27 passed, frozen and power/ir stopped on configuration errors; see eco_1_2.rst
+eco_e2,2026-12-22,e066f63+,signoff,,,,,,,,sources, gatesim, power, ir and frozen of the ECO configuration with the test diff; all nine pass; see eco_1_2.rst
+signoff_s7,2026-12-22,0e64fe1,signoff,0.519,0.000,0.154,,0,32032,785588,whole sign-off of release 1.2 from a clean checkout; SIGNOFF PASS with 30 checks; see eco_1_2.rst
+signoff_s8,2026-12-22,865b90e,signoff,0.519,0.000,0.154,,0,32032,785588,release run of release 1.2 with metal-only goals; SIGNOFF PASS with 30 checks; N6 and H5 pass; see release_1.2.rst

@@ -21,6 +21,7 @@ pcmrx_eco,bench_slot_cycles,80
 pcmrx_eco,cell_area_um2,785588
 pcmrx_eco,core_area_um2,3.51779e+06
 pcmrx_eco,die_area_um2,6.91582e+06
+pcmrx_eco,eco_nets_rerouted,90
 pcmrx_eco,excepted_endpoints,27362
 pcmrx_eco,exceptions,31
 pcmrx_eco,hold_slack_ns,0.153806
