@@ -46,6 +46,7 @@ LINE_CONFIG = {
     "modulus":  1,
     "c1":       -6554,
     "c2":       3277,
+    "hold":     0,
     "idle":     0x7E,
 }
 
@@ -73,12 +74,33 @@ LIMITS_CONFIG = {
     "modulus":  0,
     "c1":       32767,
     "c2":       -32768,
+    "hold":     0,
     "idle":     0x5A,
 }
 
+# Residual hold. Every call of bits6 holds its residual taps from the
+# broadcast on. The four calls of HOLD_TIMESLOT take a hold bit of their own,
+# which the host changes in traffic: the call's symbol of the frame of an
+# entry (frame, hold) is the first to see it, and frame 0 comes ahead of the
+# first symbol.
+HOLD_TIMESLOT = 8
+HOLD_SCHEDULE = (
+    ((0, 1),),
+    ((0, 1), (8, 0), (14, 1)),
+    ((0, 0), (6, 1), (20, 0), (24, 1)),
+    ((0, 1),),
+)
+
+# At the line's step a tap that holds when it should adapt moves the error by
+# less than one unit for many symbols, so the watched calls step faster.
+HOLD_MU = 3
+
+BITS6_CONFIG = dict(LINE_CONFIG, hold=1)
+
 CASES = {
     "workload": {"seed": 9201, "frames": 39, "bits": 8, "config": LINE_CONFIG, "line": LINE},
-    "bits6":    {"seed": 9206, "frames": 36, "bits": 6, "config": LINE_CONFIG, "line": LINE},
+    "bits6":    {"seed": 9206, "frames": 36, "bits": 6, "config": BITS6_CONFIG, "line": LINE,
+                 "schedule": HOLD_SCHEDULE},
     "short":    {"seed": 9201, "frames": 8,  "bits": 8, "config": LINE_CONFIG, "line": LINE},
     "limits":   {"seed": 9207, "frames": 36, "bits": 7, "config": LIMITS_CONFIG, "line": None},
 }
@@ -86,7 +108,19 @@ CASES = {
 
 def case_config(config, bits):
     return model.config_words(config["mask"], bits, config["adapt"], config["mu"], config["modulus"],
-                              config["c1"], config["c2"], config["idle"])
+                              config["c1"], config["c2"], config["idle"], config["hold"])
+
+
+def case_writes(case):
+    """Host writes (frame, call, word, value) of the watched calls' word 2."""
+    config = dict(case["config"], mu=HOLD_MU)
+    writes = []
+    for highway, steps in enumerate(case.get("schedule", ())):
+        for frame, hold in steps:
+            word = model.config_word(case["bits"], config["adapt"], config["mu"], config["modulus"],
+                                     config["c1"], config["c2"], hold)
+            writes.append((frame, 4 * HOLD_TIMESLOT + highway, 2, word))
+    return sorted(writes)
 
 
 # ----------------------------------------------------------------------------
@@ -247,8 +281,9 @@ def write_case(name, folder):
     case = CASES[name]
     frames = case["frames"]
     config, received, echo, sent, channels = simulate(case)
+    writes = case_writes(case)
     trace = []
-    transmitted, _ = model.run_chip(received, echo, config, trace=trace)
+    transmitted, _ = model.run_chip(received, echo, config, trace=trace, writes=writes)
 
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "config.hex"), "w") as handle:
@@ -262,6 +297,19 @@ def write_case(name, folder):
                     for highway in range(model.HIGHWAYS):
                         word |= rows[frame][4 * timeslot + highway] << (8 * highway)
                     handle.write("%08x\n" % word)
+
+    if writes:
+        made_by = "// Made by: %s --case %s (see info.txt)\n" % (COMMAND, name)
+        with open(os.path.join(folder, "writes.hex"), "w") as handle:
+            handle.write(made_by)
+            for frame, call, word, value in writes:
+                handle.write("%04x %02x %x %016x\n" % (frame, call, word, value))
+        statuses = {(record["frame"], record["call"]): record["status"] for record in trace}
+        with open(os.path.join(folder, "status.hex"), "w") as handle:
+            handle.write(made_by)
+            for frame in range(frames):
+                for highway in range(model.HIGHWAYS):
+                    handle.write("%016x\n" % statuses.get((frame, 4 * HOLD_TIMESLOT + highway), 0))
 
     with open(os.path.join(folder, "info.txt"), "w") as handle:
         handle.write("\n".join(describe(name, case, config, channels, trace, sent)) + "\n")
@@ -302,6 +350,11 @@ def describe(name, case, config, channels, trace, sent):
         "  level mask         0x%032x (%d levels)" % (mask, 2 * bin(mask).count("1")),
         "  bits per symbol    %d" % fields.bits,
         "  adapt, mu          %d, %d (LMS shift %d)" % (fields.adapt, fields.mu, 8 + fields.mu),
+    ]
+    # Only a case that holds names the field, so the older cases keep their text
+    if fields.hold:
+        lines.append("  hold_residual      1 (residual taps 32 to 47 held)")
+    lines += [
         "  modulus            %d (2^%d)" % (fields.modulus, 13 + fields.modulus) if fields.modulus
         else "  modulus            0 (none)",
         "  c1, c2             %d, %d (%.4f, %.4f)" % (fields.c1, fields.c2, fields.c1 / 16384,
@@ -309,6 +362,8 @@ def describe(name, case, config, channels, trace, sent):
         "  idle byte          0x%02X" % model.field(config[3], 56, 8),
         "",
     ]
+    if case.get("schedule"):
+        lines += hold_description(case)
     if case["line"]:
         line = case["line"]
         lines += [
@@ -344,6 +399,26 @@ def describe(name, case, config, channels, trace, sent):
             "  data bytes a call           %d to %d" % (min(data_bytes), max(data_bytes)),
         ]
     lines += limit_counts(trace, metric_wraps)
+    return lines
+
+
+def hold_description(case):
+    first = 4 * HOLD_TIMESLOT
+    lines = [
+        "Calls %d to %d (timeslot %d) take mu = %d and their own hold_residual, which the host writes"
+        % (first, first + 3, HOLD_TIMESLOT, HOLD_MU),
+        "into M1 word 2 ahead of the first symbol (frame 0) and in traffic (frame f: the call's symbol",
+        "of frame f is the first to see it):",
+    ]
+    for highway, steps in enumerate(case["schedule"]):
+        lines.append("  call %d        %s" % (first + highway, ", ".join(
+            "hold %d from frame %d" % (hold, frame) for frame, hold in steps)))
+    lines += [
+        "writes.hex lists these writes, one a line: frame, call, M1 word and value. status.hex gives",
+        "H1 word 3 of calls %d to %d after each frame, frame by frame (0 after the clear of frame 0)."
+        % (first, first + 3),
+        "",
+    ]
     return lines
 
 

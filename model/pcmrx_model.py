@@ -14,6 +14,7 @@ HIGHWAYS = 4
 TRACEBACK_DEPTH = 24
 START_RELEASES = 23
 IDLE_BYTE_RESET = 0xFF
+FIRST_RESIDUAL_TAP = 32
 
 # Power-up contents of the memories are unknown. The model fills them with this
 # pattern so that a word the clear misses shows up in the results.
@@ -134,27 +135,29 @@ class Config:
         self.adapt = field(word2, 3, 1)
         self.mu = field(word2, 4, 4)
         self.modulus = field(word2, 8, 2)
+        self.hold = field(word2, 10, 1)
         self.c1 = sign_extend(field(word2, 16, 16), 16)
         self.c2 = sign_extend(field(word2, 32, 16), 16)
 
 
-def config_word(bits, adapt, mu, modulus, c1, c2):
+def config_word(bits, adapt, mu, modulus, c1, c2, hold=0):
     word = 0
     word = with_field(word, 0, 3, bits - 1)
     word = with_field(word, 3, 1, adapt)
     word = with_field(word, 4, 4, mu)
     word = with_field(word, 8, 2, modulus)
+    word = with_field(word, 10, 1, hold)
     word = with_field(word, 16, 16, c1)
     word = with_field(word, 32, 16, c2)
     return word
 
 
-def config_words(mask, bits, adapt, mu, modulus, c1, c2, idle_byte):
+def config_words(mask, bits, adapt, mu, modulus, c1, c2, idle_byte, hold=0):
     """M1 words 0 to 2 and the idle-byte word, as the host broadcasts them."""
     return [
         mask & ((1 << 64) - 1),
         mask >> 64,
-        config_word(bits, adapt, mu, modulus, c1, c2),
+        config_word(bits, adapt, mu, modulus, c1, c2, hold),
         (idle_byte & 0xFF) << 56,
     ]
 
@@ -172,6 +175,10 @@ class CallMemory:
         self.m1 = [POWER_UP_WORD] * 4
 
     # host writes
+    def write_word(self, word, value):
+        assert 0 <= word <= 2, "the host owns M1 words 0 to 2 and the idle byte alone"
+        self.m1[word] = value
+
     def write_config(self, words):
         self.m1[0] = words[0]
         self.m1[1] = words[1]
@@ -262,12 +269,17 @@ class CallMemory:
 # ----------------------------------------------------------------------------
 # Estimator
 # ----------------------------------------------------------------------------
+def tap_adapts(tap, adapt, hold):
+    return adapt and not (hold and tap >= FIRST_RESIDUAL_TAP)
+
+
 def estimator(memory, received, echo, sym32, sym24, record):
     status = memory.h1[3]
     error = sign_extend(field(status, 0, 16), 16)
     power = field(status, 16, 32)
     mu = field(status, 48, 4)
     adapt = field(status, 52, 1)
+    hold = field(status, 53, 1)
 
     # samples
     filter_samples = [linear(echo)]
@@ -280,13 +292,12 @@ def estimator(memory, received, echo, sym32, sym24, record):
 
     # delayed LMS update
     taps = memory.taps()
-    saturated = 0
-    if adapt:
-        shift = 8 + mu
-        rounding = 1 << (shift - 1)
-        updated = [tap + ((error * sample + rounding) >> shift) for tap, sample in zip(taps, update_samples)]
-        taps = [saturate(tap, 20) for tap in updated]
-        saturated = sum(1 for tap, value in zip(taps, updated) if tap != value)
+    shift = 8 + mu
+    rounding = 1 << (shift - 1)
+    updated = [tap + ((error * sample + rounding) >> shift) if tap_adapts(j, adapt, hold) else tap
+               for j, (tap, sample) in enumerate(zip(taps, update_samples))]
+    taps = [saturate(tap, 20) for tap in updated]
+    saturated = sum(1 for tap, value in zip(taps, updated) if tap != value)
     memory.set_taps(taps)
 
     # filter
@@ -298,7 +309,7 @@ def estimator(memory, received, echo, sym32, sym24, record):
     memory.set_h0_code(sym32, echo)
 
     record.update(received=received, echo=echo, sym32=sym32, sym24=sym24, adapt_used=adapt,
-                  mu_used=mu, taps_saturated=saturated, estimate=estimate, z=z)
+                  mu_used=mu, hold_used=hold, taps_saturated=saturated, estimate=estimate, z=z)
     return z, power
 
 
@@ -338,13 +349,14 @@ def branch_metric_unit(memory, z, power, sym24, record):
 
     # writes
     memory.set_h1_code(sym24, decision)
-    memory.h1[3] = ((error & 0xFFFF) | (power << 16) | (config.mu << 48) | (config.adapt << 52))
+    memory.h1[3] = ((error & 0xFFFF) | (power << 16) | (config.mu << 48) | (config.adapt << 52)
+                    | (config.hold << 53))
     state = with_field(state, 0, 16, z)
     state = with_field(state, 16, 16, z1)
     memory.m1[3] = state
 
     record.update(prediction=prediction, v=v, distances=distances, branch_metrics=metrics,
-                  codes=list(codes), tentative=decision, error=error, power=power)
+                  codes=list(codes), tentative=decision, error=error, power=power, status=memory.h1[3])
     return metrics, codes
 
 
@@ -455,12 +467,15 @@ def output_byte(memory, active, idle_register):
 # Chip
 # ----------------------------------------------------------------------------
 def run_chip(received, echo, config, idle_register=IDLE_BYTE_RESET, sym32_start=0, sym24_start=0,
-             enabled=None, trace=None):
+             enabled=None, trace=None, writes=()):
     """Expected tdm_tx octets, tx[frame][call], after the bench's start sequence.
 
     received and echo hold the highway octets, [frame][call]. Every call in
     enabled (all by default) was enabled with the highways stopped, so its
     clear token comes in frame 0 and symbol n is the samples of frame n + 1.
+    writes holds host writes (frame, call, word, value) of M1 words 0 to 2
+    after the broadcast of config. The call's symbol of frame f is the first
+    to see a write of frame f, and frame 0 comes ahead of the first symbol.
     trace, when a list, receives one record per call and symbol.
     """
     frames = len(received)
@@ -474,6 +489,10 @@ def run_chip(received, echo, config, idle_register=IDLE_BYTE_RESET, sym32_start=
     transmitted = []
 
     for frame in range(frames):
+        for write_frame, call, word, value in writes:
+            if write_frame == frame:
+                memories[call].write_word(word, value)
+
         transmitted.append([output_byte(memories[call], active[call], idle_register)
                             for call in range(CALLS)])
 
@@ -499,7 +518,7 @@ def run_chip(received, echo, config, idle_register=IDLE_BYTE_RESET, sym32_start=
 # ----------------------------------------------------------------------------
 def read_hex(path):
     with open(path) as handle:
-        return [int(line.split("//")[0], 16) for line in handle if line.split("//")[0].strip()]
+        return [int(value, 16) for line in handle for value in line.split("//")[0].split()]
 
 
 def read_case(folder):
@@ -521,6 +540,15 @@ def read_case(folder):
         echo.append(rows[1])
         transmitted.append(rows[2])
     return config, received, echo, transmitted
+
+
+def read_writes(folder):
+    """Host writes (frame, call, word, value) of a case, none without writes.hex."""
+    path = os.path.join(folder, "writes.hex")
+    if not os.path.exists(path):
+        return []
+    values = read_hex(path)
+    return [tuple(values[i:i + 4]) for i in range(0, len(values), 4)]
 
 
 def format_record(record):
@@ -551,7 +579,7 @@ def main():
     config, received, echo, expected = read_case(arguments.case)
     trace = []
     transmitted, _ = run_chip(received, echo, config, sym32_start=arguments.sym32,
-                              sym24_start=arguments.sym24, trace=trace)
+                              sym24_start=arguments.sym24, trace=trace, writes=read_writes(arguments.case))
     for record in trace:
         if record["call"] in arguments.call:
             print("call %3d  %s" % (record["call"], format_record(record)))

@@ -10,6 +10,7 @@ import random
 import sys
 import tempfile
 import unittest
+from unittest import mock
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -24,8 +25,8 @@ def call_memory(mask, bits=8, adapt=1, mu=7, modulus=0, c1=0, c2=0, idle=0x7E):
     return memory
 
 
-def status_word(error, power=0, mu=0, adapt=0):
-    return (error & 0xFFFF) | (power << 16) | (mu << 48) | (adapt << 52)
+def status_word(error, power=0, mu=0, adapt=0, hold=0):
+    return (error & 0xFFFF) | (power << 16) | (mu << 48) | (adapt << 52) | (hold << 53)
 
 
 def g711_decode(octet):
@@ -237,6 +238,182 @@ class EstimatorTests(unittest.TestCase):
         self.assertEqual(used, [(0, 0), (1, 3), (1, 3), (0, 5)])
 
 
+# ----------------------------------------------------------------------------
+# Residual hold
+# ----------------------------------------------------------------------------
+class HoldTests(unittest.TestCase):
+    SYM32, SYM24, ERROR, MU = 5, 11, 1000, 0
+
+    def memory_with_samples(self, adapt, hold):
+        """Every update sample nonzero and every tap different."""
+        memory = call_memory(0)
+        for slot in range(32):
+            memory.set_h0_code(slot, 0x10 + slot)
+        for slot in range(24):
+            memory.set_h1_code(slot, 0x90 + slot)
+        memory.set_taps([1000 * j - 20000 for j in range(48)])
+        memory.h1[3] = status_word(self.ERROR, mu=self.MU, adapt=adapt, hold=hold)
+        return memory
+
+    def release_1_1_taps(self, memory):
+        """Taps after the update of release 1.1, which adapts every tap."""
+        shift = 8 + self.MU
+        samples = [model.linear(memory.h0_code((self.SYM32 - 1 - j) % 32)) for j in range(32)]
+        samples += [model.linear(memory.h1_code((self.SYM24 - 2 - k) % 24)) for k in range(16)]
+        return [model.saturate(tap + ((self.ERROR * sample + (1 << (shift - 1))) >> shift), 20)
+                for tap, sample in zip(memory.taps(), samples)]
+
+    def update(self, adapt, hold):
+        memory = self.memory_with_samples(adapt, hold)
+        before = memory.taps()
+        adapted = self.release_1_1_taps(memory)
+        record = {}
+        model.estimator(memory, 0x00, 0x00, self.SYM32, self.SYM24, record)
+        self.assertEqual((record["adapt_used"], record["hold_used"]), (adapt, hold))
+        return before, adapted, memory
+
+    def test_bit_zero_gives_the_old_update(self):
+        before, adapted, memory = self.update(adapt=1, hold=0)
+        self.assertTrue(all(old != new for old, new in zip(before, adapted)))
+        self.assertEqual(memory.taps(), adapted)
+
+    def test_bit_one_holds_residual_taps_only(self):
+        before, adapted, memory = self.update(adapt=1, hold=1)
+        self.assertEqual(memory.taps()[:32], adapted[:32])
+        self.assertEqual(memory.taps()[32:], before[32:])
+
+        # tap word 10 (T2 word 2): echo taps 30 and 31 move, residual tap 32 holds
+        word = memory.t[2][2]
+        fields = [model.sign_extend(model.field(word, 20 * k, 20), 20) for k in range(3)]
+        self.assertEqual(fields, [adapted[30], adapted[31], before[32]])
+
+    def test_adapt_zero_holds_every_tap(self):
+        for hold in (0, 1):
+            before, _, memory = self.update(adapt=0, hold=hold)
+            self.assertEqual(memory.taps(), before, hold)
+
+    def test_copy_in_h1_word_3(self):
+        word = model.config_word(6, 1, 2, 1, -6554, 3277, hold=1)
+        self.assertEqual(word >> 10 & 1, 1)
+        self.assertEqual(model.Config(word).hold, 1)
+        self.assertEqual(model.config_word(6, 1, 2, 1, -6554, 3277), word & ~(1 << 10))
+        memory = call_memory(1 << 127)
+        memory.m1[2] = word
+        model.branch_metric_unit(memory, 100, 0, 0, {})
+        self.assertEqual(memory.h1[3] >> 48, 0b11_0010)
+
+    def test_hold_copy_is_one_symbol_late(self):
+        mask = make_vectors.LINE_CONFIG["mask"]
+        memory = call_memory(mask, adapt=1, mu=3)
+        used = []
+        for symbol in range(6):
+            if symbol in (2, 4):
+                memory.m1[2] = model.config_word(8, 1, 3, 0, 0, 0, hold=int(symbol == 2))
+            record = model.process_symbol(memory, 0x35, 0x22, symbol, symbol)
+            used.append((record["adapt_used"], record["hold_used"]))
+        self.assertEqual(used, [(0, 0), (1, 0), (1, 0), (1, 1), (1, 1), (1, 0)])
+
+
+# The bits6 run reads H1 word 3 of the watched calls after these frames. The
+# packer reads of that run take frames 26 to 31.
+HOLD_READ_FRAMES = tuple(range(2, 26)) + tuple(range(32, 36))
+
+
+# Tap word w goes to lane w mod LANES, and LANES is 2 (specification, 1 and 4.3)
+LANES = 2
+
+
+def lane_of(tap):
+    return (tap // 3) % LANES
+
+
+class HoldCaseTests(unittest.TestCase):
+    """Each fault of the hold below changes a status word that the bits6 run reads."""
+
+    @classmethod
+    def setUpClass(cls):
+        folder = os.path.join(CASES_FOLDER, "bits6")
+        cls.config, cls.received, cls.echo, _ = model.read_case(folder)
+        cls.writes = model.read_writes(folder)
+        cls.first = 4 * make_vectors.HOLD_TIMESLOT
+        cls.reference = cls.statuses()
+        words = model.read_hex(os.path.join(folder, "status.hex"))
+        cls.committed = {(frame, cls.first + highway): words[4 * frame + highway]
+                         for frame in range(len(cls.received)) for highway in range(4)}
+
+    @classmethod
+    def statuses(cls):
+        trace = []
+        model.run_chip(cls.received, cls.echo, cls.config, trace=trace, writes=cls.writes,
+                       enabled=range(cls.first, cls.first + 4))
+        return {(record["frame"], record["call"]): record["status"] for record in trace}
+
+    def read_differences(self, statuses):
+        return [key for key in sorted(statuses) if key[0] in HOLD_READ_FRAMES
+                and statuses[key] != self.reference[key]]
+
+    def assert_caught(self, name, statuses, from_frame=0):
+        differences = self.read_differences(statuses)
+        self.assertTrue([key for key in differences if key[0] >= from_frame], name)
+
+    def test_status_file_is_the_model(self):
+        for key, value in self.reference.items():
+            self.assertEqual(self.committed[key], value, key)
+
+    def test_schedule_sets_and_clears(self):
+        holds = {}
+        for frame, call, word, value in self.writes:
+            self.assertEqual(word, 2)
+            holds.setdefault(call, []).append(model.Config(value).hold)
+        self.assertIn([1], holds.values())
+        self.assertTrue(any(values[:3] == [1, 0, 1] for values in holds.values()))
+        self.assertTrue(any(values[:3] == [0, 1, 0] for values in holds.values()))
+
+    def test_decode_faults_are_caught(self):
+        faults = {
+            "bit ignored":          lambda tap, adapt, hold: adapt,
+            "every tap held":       lambda tap, adapt, hold: adapt and not hold,
+            "tap 31 held too":      lambda tap, adapt, hold: adapt and not (hold and tap >= 31),
+            "tap 32 not held":      lambda tap, adapt, hold: adapt and not (hold and tap >= 33),
+            "tap 29 held too":      lambda tap, adapt, hold: adapt and not (hold and (tap >= 32 or tap == 29)),
+            "tap 33 not held":      lambda tap, adapt, hold: adapt and not (hold and tap >= 32 and tap != 33),
+        }
+        for lane in range(LANES):
+            faults["lane %d ignores the bit" % lane] = (
+                lambda tap, adapt, hold, lane=lane: adapt and not (hold and tap >= 32 and lane_of(tap) != lane))
+        for name, fault in faults.items():
+            with mock.patch.object(model, "tap_adapts", fault):
+                self.assert_caught(name, self.statuses())
+
+        # tap 31 moves first at symbol 32 (frame 33), when its update sample
+        # is the echo code of symbol 0
+        with mock.patch.object(model, "tap_adapts", faults["tap 31 held too"]):
+            self.assert_caught("tap 31 held too, from frame 33", self.statuses(), from_frame=33)
+
+    def test_copy_faults_are_caught(self):
+        estimator = model.estimator
+        previous = {}
+
+        def from_configuration(memory, *arguments):
+            memory.h1[3] = model.with_field(memory.h1[3], 53, 1, model.Config(memory.m1[2]).hold)
+            return estimator(memory, *arguments)
+
+        def one_symbol_late(memory, *arguments):
+            copy = model.field(memory.h1[3], 53, 1)
+            memory.h1[3] = model.with_field(memory.h1[3], 53, 1, previous.get(id(memory), 0))
+            previous[id(memory)] = copy
+            return estimator(memory, *arguments)
+
+        def from_adapt_bit(memory, *arguments):
+            memory.h1[3] = model.with_field(memory.h1[3], 53, 1, model.field(memory.h1[3], 52, 1))
+            return estimator(memory, *arguments)
+
+        for name, fault in (("one symbol early", from_configuration), ("one symbol late", one_symbol_late),
+                            ("adapt bit taken", from_adapt_bit)):
+            with mock.patch.object(model, "estimator", fault):
+                self.assert_caught(name, self.statuses())
+
+
 class BranchMetricTests(unittest.TestCase):
     def run_bmu(self, memory, z, power=0, sym24=0):
         record = {}
@@ -416,7 +593,7 @@ class ChipTests(unittest.TestCase):
                 committed = os.path.join(CASES_FOLDER, name)
                 self.assertTrue(os.path.isdir(committed), committed)
                 make_vectors.write_case(name, os.path.join(folder, name))
-                for file_name in ("config.hex", "frames.hex", "info.txt"):
+                for file_name in sorted(os.listdir(os.path.join(folder, name))):
                     self.assertTrue(filecmp.cmp(os.path.join(folder, name, file_name),
                                                 os.path.join(committed, file_name), shallow=False),
                                     "%s/%s differs" % (name, file_name))
@@ -424,7 +601,8 @@ class ChipTests(unittest.TestCase):
     def test_committed_outputs_follow_from_inputs(self):
         for name in sorted(make_vectors.CASES):
             config, received, echo, expected = model.read_case(os.path.join(CASES_FOLDER, name))
-            transmitted, _ = model.run_chip(received, echo, config)
+            transmitted, _ = model.run_chip(received, echo, config,
+                                            writes=model.read_writes(os.path.join(CASES_FOLDER, name)))
             self.assertEqual(transmitted, expected, name)
 
 

@@ -107,6 +107,7 @@ module branch_metric_unit
     logic [1:0]         modulus_q;
     logic [3:0]         mu_q;
     logic               adapt_q;
+    logic               hold_residual_q;
 
     // z and z1 are zero for a clear token, which writes them as the new state
     always_ff @(posedge clk or negedge rst_n) begin
@@ -128,12 +129,14 @@ module branch_metric_unit
             modulus_q <= '0;
             mu_q      <= '0;
             adapt_q   <= 1'b0;
+            hold_residual_q <= 1'b0;
         end else if (symbol_q && slot_cycle == CYCLE_CONFIG) begin
             c1_q      <= m1_rdata[31:16];
             c2_q      <= m1_rdata[47:32];
             modulus_q <= m1_rdata[9:8];
             mu_q      <= m1_rdata[7:4];
             adapt_q   <= m1_rdata[3];
+            hold_residual_q <= m1_rdata[10];
         end
     end
 
@@ -672,7 +675,7 @@ module branch_metric_unit
             h1_request.enable  = 1'b1;
             h1_request.write   = 1'b1;
             h1_request.address = {call_q, 2'd3};
-            h1_request.data    = {11'd0, adapt_q, mu_q, power_q, error_q};
+            h1_request.data    = {10'd0, hold_residual_q, adapt_q, mu_q, power_q, error_q};
             h1_request.mask    = '1;
         end
     end

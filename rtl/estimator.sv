@@ -64,6 +64,7 @@ module estimator
     logic [31:0] power;
     logic [3:0]  mu;
     logic        adapt;
+    logic        hold_residual;
 
     // Sequence
     logic        step_start;
@@ -199,6 +200,7 @@ module estimator
             power <= '0;
             mu    <= '0;
             adapt <= 1'b0;
+            hold_residual <= 1'b0;
         end else begin
             if (start_symbol) begin
                 history[56] <= octet_to_code(echo_octet);
@@ -218,6 +220,7 @@ module estimator
                 power <= h1_rdata[47:16];
                 mu    <= h1_rdata[51:48];
                 adapt <= h1_rdata[52];
+                hold_residual <= h1_rdata[53];
             end
         end
     end
@@ -355,6 +358,7 @@ module estimator
             .error         (error),
             .mu            (mu),
             .adapt         (adapt),
+            .hold_residual (hold_residual),
             .t_rdata       (t_rdata),
             .tap_word      (tap_word[i]),
             .accumulator   (accumulator[i])

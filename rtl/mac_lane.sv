@@ -21,6 +21,7 @@ module mac_lane
     input  logic signed [15:0]  error,
     input  logic [3:0]          mu,
     input  logic                adapt,
+    input  logic                hold_residual,
     input  logic [63:0]         t_rdata [4],
     output logic [59:0]         tap_word,
     output logic signed [39:0]  accumulator
@@ -91,6 +92,8 @@ module mac_lane
     logic signed [21:0] tap_rounded;
     logic signed [19:0] tap_saturated;
     logic signed [19:0] tap_next;
+    logic        correction_residual;
+    logic        tap_adapt;
 
     // ------------------------------------------------------------------------
     // Sequence decode
@@ -294,7 +297,30 @@ module mac_lane
     assign tap_saturated = (tap_rounded > 22'sd524287)  ? 20'sd524287
                          : (tap_rounded < -22'sd524288) ? -20'sd524288
                          : 20'(tap_rounded);
-    assign tap_next      = adapt ? tap_saturated : $signed(old_taps[19:0]);
+    // Residual taps hold while hold_residual is set. The correction of tap k
+    // of the lane's word g arrives seven cycles after the step that names its
+    // multiply, in phase k + 1 of group g + 1, and in no other step.
+    // RESIDUAL_STEP is the step of the lane's first residual correction (tap
+    // 32 or the first tap after it), taken back to phase 0 of its group where
+    // that correction is the group's first: every correction from that step
+    // on belongs to a residual tap, and none before it does.
+    localparam int         RESIDUAL_WORD = (30 - 3 * LANE + 3 * LANES - 1) / (3 * LANES);
+    localparam int         RESIDUAL_TAP  = 32 - 3 * (LANE + LANES * RESIDUAL_WORD);
+    localparam logic [7:0] RESIDUAL_STEP = {5'(RESIDUAL_WORD + 1),
+                                            3'((RESIDUAL_TAP > 0) ? RESIDUAL_TAP + 1 : 0)};
+
+    assign correction_residual = {step_group, step_phase} >= RESIDUAL_STEP;
+    assign tap_adapt           = adapt && !(hold_residual && correction_residual);
+    assign tap_next            = tap_adapt ? tap_saturated : $signed(old_taps[19:0]);
+
+    // The step that the decode reads: out of reset, a correction arrives only
+    // in phases 1 to 3 of groups 1 to WORDS
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (!correction_valid || (step_valid && step_phase >= 3'd1 && step_phase <= 3'd3
+                                          && step_group >= 5'd1 && int'(step_group) <= WORDS));
+        end
+    end
 
     // Read data of word g - 1 arrives in phase 0 of group g
     assign load_taps = step_valid && step_phase == 3'd0 && step_group != 5'd0 && int'(step_group) <= WORDS;

@@ -31,12 +31,6 @@ signoff_sources() {
     signoff_verdict build/signoff/pcmrx.sources/report.json
 }
 
-# The same on the copy of the project with the change of eco/
-signoff_sources_eco() {
-    make --no-print-directory signoff-sources-eco | tail -40
-    signoff_verdict build/signoff/pcmrx_eco.sources/report.json
-}
-
 # Early sign-off of the placed design: constraints in every mode and corner
 signoff_early() {
     make --no-print-directory early | tail -40
@@ -61,10 +55,6 @@ step "scan shift"           make --no-print-directory check-scan
 step "reset outputs"        make --no-print-directory check-reset
 step "equivalence"          make --no-print-directory equiv-placed
 step "early sign-off"       signoff_early
-step "change: model tests"    make --no-print-directory eco-model-test
-step "change: synthesis"    make --no-print-directory eco-synth
-step "change: placement"    make --no-print-directory eco-place
-step "change: sign-off sources" signoff_sources_eco
 
 echo
 for name in "${failures[@]}"; do

@@ -542,12 +542,19 @@ module pcmrx_tb;
     // unless setup_reads_first asks for it before frame 0.
     bit setup_reads_first = 1'b0;
 
+    bit hold_calls = 1'b0;
+
     task automatic start_case(input string name, input bit other_idle, output int frames, output bit ok);
         logic [7:0] idle;
         u_highway.load_case(name, ok);
         if (!ok)
             return;
         frames      = u_highway.vector_frames;
+        if (hold_calls) begin
+            load_hold_case(frames, ok);
+            if (!ok)
+                return;
+        end
         watchdog_ns = (frames + 16) * FRAME_NS + 4_000_000.0;
 
         idle = u_highway.config_idle();
@@ -573,6 +580,8 @@ module pcmrx_tb;
             schedule_modes(LAST_FILL_FRAME + 1, PRECODER_TIMESLOT, PRECODER_TIMESLOT, EXPECT_NONE);
         alarm_quiet = 1'b1;
         u_highway.resume();
+        if (hold_calls)
+            write_hold_calls(0);
         if (!setup_reads_first)
             check_setup();
     endtask
@@ -684,15 +693,155 @@ module pcmrx_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Six bits a symbol: fill pattern and packer status
+    // Residual hold of the watched calls
+    // ------------------------------------------------------------------------
+    // The case's writes.hex gives the word 2 writes of the calls of
+    // HOLD_TIMESLOT, one a line (frame, call, word, value), and status.hex
+    // their H1 word 3 after every frame. A write of frame f must be seen first
+    // by the call's symbol of frame f, so it lands in the middle of timeslot
+    // HOLD_TIMESLOT - 6 of frame f, after the reads of frame f - 1. Frame 0
+    // writes go in at the start of traffic, ahead of the first symbol.
+    localparam int HOLD_TIMESLOT      = 8;
+    localparam int HOLD_WRITE_OFFSET  = 6;
+    localparam int HOLD_WRITES        = 16;
+    localparam int PACKER_FIRST_FRAME = 26;
+    localparam int PACKER_LAST_FRAME  = 31;
+
+    logic [64:0] hold_entries [4 * HOLD_WRITES];
+    logic [64:0] hold_status  [4 * MAX_FRAMES];
+    int          hold_count;
+
+    function automatic int hold_frame(input int write);
+        return int'(hold_entries[4 * write][63:0]);
+    endfunction
+
+    function automatic int hold_call(input int write);
+        return int'(hold_entries[4 * write + 1][63:0]);
+    endfunction
+
+    function automatic logic [63:0] hold_value(input int write);
+        return hold_entries[4 * write + 3][63:0];
+    endfunction
+
+    // Writes may fall on frames 3 to the last before the packer checks, at
+    // most one a frame, so that each lands between the status reads.
+    task automatic load_hold_case(input int frames, output bit ok);
+        string folder;
+        int    file;
+        int    previous;
+        ok     = 1'b0;
+        folder = u_highway.case_folder;
+        foreach (hold_entries[i])
+            hold_entries[i] = {1'b1, 64'd0};
+        foreach (hold_status[i])
+            hold_status[i] = {1'b1, 64'd0};
+        file = $fopen({folder, "writes.hex"}, "r");
+        if (file == 0) begin
+            fail({"cannot open ", folder, "writes.hex"});
+            return;
+        end
+        $fclose(file);
+        file = $fopen({folder, "status.hex"}, "r");
+        if (file == 0) begin
+            fail({"cannot open ", folder, "status.hex"});
+            return;
+        end
+        $fclose(file);
+        $readmemh({folder, "writes.hex"}, hold_entries);
+        $readmemh({folder, "status.hex"}, hold_status, 0, 4 * frames - 1);
+
+        for (int i = 0; i < 4 * frames; i++) begin
+            if (hold_status[i][64] !== 1'b0) begin
+                fail($sformatf("%sstatus.hex: entry %0d missing or unknown", folder, i));
+                return;
+            end
+        end
+        hold_count = 0;
+        previous   = 0;
+        while (hold_count < HOLD_WRITES && hold_entries[4 * hold_count][64] === 1'b0) begin
+            int frame;
+            frame = hold_frame(hold_count);
+            if (hold_entries[4 * hold_count + 3][64] !== 1'b0 || hold_entries[4 * hold_count + 2][63:0] != 64'd2
+                    || hold_call(hold_count) / 4 != HOLD_TIMESLOT) begin
+                fail($sformatf("%swrites.hex: write %0d is not a word 2 write for timeslot %0d",
+                               folder, hold_count, HOLD_TIMESLOT));
+                return;
+            end
+            if (frame != 0 && (frame < 3 || frame >= PACKER_FIRST_FRAME || frame == previous)) begin
+                fail($sformatf("%swrites.hex: write %0d in frame %0d cannot be placed", folder, hold_count, frame));
+                return;
+            end
+            previous = frame;
+            hold_count++;
+        end
+        if (hold_count == 0) begin
+            fail({folder, "writes.hex: no write"});
+            return;
+        end
+        ok = 1'b1;
+    endtask
+
+    task automatic write_hold_calls(input int frame);
+        for (int w = 0; w < hold_count; w++) begin
+            if (hold_frame(w) == frame) begin
+                int          ticket;
+                logic [63:0] value;
+                value = hold_value(w);
+                u_ring.write(REG_MEM_DATA_LO, value[31:0]);
+                u_ring.write(REG_MEM_DATA_HI, value[63:32]);
+                if (frame != 0)
+                    load_at(frame, (HOLD_TIMESLOT - HOLD_WRITE_OFFSET) * 8 + 4);
+                u_ring.issue(OP_MEM_WRITE, memory_address(SPACE_M1, hold_call(w), 2), '0, ST_OK, ticket);
+            end
+        end
+    endtask
+
+    // Error, error power and the copies of mu, adapt and hold_residual after
+    // the symbol of the frame, read while the words stand between two symbols
+    task automatic check_hold_calls(input int frame);
+        load_at(frame, (HOLD_TIMESLOT + 3) * 8 + 4);
+        for (int h = 0; h < 4; h++)
+            u_ring.check_memory(SPACE_H1, 4 * HOLD_TIMESLOT + h, 3, hold_status[4 * frame + h][63:0], '1);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Six bits a symbol: fill pattern, packer status and residual hold
     // ------------------------------------------------------------------------
     // After symbol 23 + m the packer holds 6(m + 1) mod 8 bits and has a
     // pending byte unless m is a multiple of four.
+    localparam int PACKER_CALLS [3] = '{0, 37, 62};
+
+    task automatic check_packer(input int frame);
+        int          call;
+        int          timeslot;
+        int          highway;
+        int          m;
+        int          ticket;
+        logic [31:0] expected;
+        logic [31:0] mask;
+        call     = PACKER_CALLS[(frame - PACKER_FIRST_FRAME) % 3];
+        timeslot = call / 4;
+        highway  = call % 4;
+        m        = frame - 24;
+        expected = '0;
+        mask     = 32'hFF00_FF80;
+        expected[9:7]   = 3'((6 * (m + 1)) % 8);
+        expected[10]    = (m % 4 != 0);
+        expected[15:11] = 5'd23;
+        expected[31:24] = u_highway.config_idle();
+        if (m % 4 != 0) begin
+            expected[23:16] = u_highway.octet(frame + 1, timeslot, 2, highway);
+            mask[23:16]     = 8'hFF;
+        end
+        load_at(frame, (timeslot + 16) * 8 + 4);
+        u_ring.issue(OP_MEM_READ, memory_address(SPACE_M1, call, 3), '0, ST_OK, ticket);
+        u_ring.check_read_masked(REG_MEM_DATA_HI, expected, mask);
+    endtask
+
     task automatic run_bits6();
         int          frames;
         bit          ok;
         int          slot_max;
-        int          checks;
         logic [63:0] setting;
         start_case("bits6", 1'b0, frames, ok);
         if (!ok)
@@ -700,41 +849,22 @@ module pcmrx_tb;
         setting = u_highway.config_word(2);
         if (setting[2:0] != 3'd5)
             fail($sformatf("case bits6 carries %0d bits a symbol", setting[2:0] + 1));
-        if (frames < 32)
-            fail($sformatf("case bits6 has %0d frames, the packer checks need 32", frames));
+        if (frames <= PACKER_LAST_FRAME + 1)
+            fail($sformatf("case bits6 has %0d frames, the checks need %0d", frames, PACKER_LAST_FRAME + 2));
 
-        checks = 0;
-        for (int f = 26; f < frames - 1 && checks < 6; f++) begin
-            int          call;
-            int          timeslot;
-            int          highway;
-            int          m;
-            int          ticket;
-            logic [31:0] expected;
-            logic [31:0] mask;
-            call     = (checks % 3 == 0) ? 0 : (checks % 3 == 1) ? 37 : 62;
-            timeslot = call / 4;
-            highway  = call % 4;
-            m        = f - 24;
-            expected = '0;
-            mask     = 32'hFF00_FF80;
-            expected[9:7]   = 3'((6 * (m + 1)) % 8);
-            expected[10]    = (m % 4 != 0);
-            expected[15:11] = 5'd23;
-            expected[31:24] = u_highway.config_idle();
-            if (m % 4 != 0) begin
-                expected[23:16] = u_highway.octet(f + 1, timeslot, 2, highway);
-                mask[23:16]     = 8'hFF;
-            end
-            load_at(f, (timeslot + 16) * 8 + 4);
-            u_ring.issue(OP_MEM_READ, memory_address(SPACE_M1, call, 3), '0, ST_OK, ticket);
-            u_ring.check_read_masked(REG_MEM_DATA_HI, expected, mask);
-            checks++;
+        // Packer state in frames 26 to 31, the hold status in every other
+        // frame from 2 on, and each hold write ahead of its frame
+        for (int f = 2; f < frames; f++) begin
+            if (f >= PACKER_FIRST_FRAME && f <= PACKER_LAST_FRAME)
+                check_packer(f);
+            else
+                check_hold_calls(f);
+            if (f + 1 < PACKER_FIRST_FRAME)
+                write_hold_calls(f + 1);
         end
         u_ring.flush();
 
-        u_highway.limit_frames(34);
-        stop_after(33);
+        u_highway.pause();
         read_slot_monitor(slot_max);
         check_clean_end('1);
     endtask
@@ -1196,8 +1326,9 @@ module pcmrx_tb;
         u_ring.memory_write(SPACE_M1, 77, 3, {idle, 56'd0}, ST_OK);
         u_ring.check_memory(SPACE_M1, 77, 3, {idle, state[55:0]}, '1);
         u_ring.memory_read(SPACE_H1, 5, 3, state);
-        if (state[63:53] != '0)
-            fail($sformatf("H1 word 3 of call 5 is %h, bits 63:53 must be 0", state));
+        if (state[63:54] != '0 || state[53] != setting[10])
+            fail($sformatf("H1 word 3 of call 5 is %h, bits 63:54 must be 0 and bit 53 the hold_residual bit %b",
+                           state, setting[10]));
         u_ring.flush();
 
         // in traffic: a 1-to-1 enable write changes nothing, memory reads use the host cycle
@@ -1605,7 +1736,10 @@ module pcmrx_tb;
                 precoder_calls = 1'b1;
                 run_case("limits", 1'b0);
             end
-            "bits6":           run_bits6();
+            "bits6": begin
+                hold_calls = 1'b1;
+                run_bits6();
+            end
             "rst_n":           run_rst_n();
             "rst_core":        run_rst_core();
             "rst_tdm":         run_rst_tdm();

@@ -31,6 +31,7 @@ module tdm_highway
     int          vector_frames;
     bit          vectors_loaded;
     string       case_name;
+    string       case_folder;
 
     // ------------------------------------------------------------------------
     // Clock and position
@@ -106,10 +107,18 @@ module tdm_highway
         int    count;
         int    fields;
         string folder;
+        string source;
+        string root;
 
-        ok        = 1'b0;
-        case_name = name;
-        folder    = {"tests/cases/", name, "/"};
+        // Vectors stand beside this file's folder, so that a copy of the
+        // project run from another root reads its own
+        source = `__FILE__;
+        root   = (source.len() > 17) ? source.substr(0, source.len() - 18) : "";
+
+        ok          = 1'b0;
+        case_name   = name;
+        folder      = {root, "tests/cases/", name, "/"};
+        case_folder = folder;
 
         file = $fopen({folder, "info.txt"}, "r");
         if (file == 0) begin
