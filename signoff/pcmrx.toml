@@ -159,3 +159,22 @@ scheme = "qualified"
 from   = ["u_core.u_ring.result_status", "u_core.u_ring.result_data", "u_core.u_ring.result_parity"]
 to     = ["u_core.u_ring.shift"]
 reason = "ring response held while the acknowledge is raised, taken on the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Faults of change C4 that the main bench must catch
+# ----------------------------------------------------------------------------
+# One in each part of the residual hold (doc/spec.rst, section 9.2, C4): the
+# hold bit's load from M1 word 2, the lane's residual decode, and bit 53 of
+# H1 word 3, which carries the bit from the branch metric unit to the
+# estimator
+[[fault]]
+patch = "tests/faults/c4_bit_load.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/c4_residual_decode.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/c4_h1_bit53.patch"
+fails = "bench"
