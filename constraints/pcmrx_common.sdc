@@ -47,6 +47,15 @@ if {$sdc_mode eq "shift"} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
+# Synthesis times test_mode and rst_n as inputs of clk. Every register's
+# reset passes the test-mode bypass of a reset synchronizer, and a reset that
+# depends on an untimed input or on an exception keeps synthesis from turning
+# the register's enable into a clock gate.
+set synthesis [expr {[info exists sdc_synthesis] && $sdc_synthesis}]
+if {$synthesis} {
+    set_input_delay 0.0 -clock clk [get_ports {test_mode rst_n}]
+}
+
 # scan_en is held low outside scan. In shift mode it is left free, so that
 # shift and capture paths are both timed.
 if {$sdc_mode ne "shift"} {
@@ -137,9 +146,11 @@ if {$sdc_mode ne "shift"} {
 # each domain (directly in test mode). Its assertion passes through the
 # synchronizers' reset arcs into some 6,000 reset pins, so two core periods
 # bound it; the release is timed from the synchronizers' clocks.
-set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n]
-# A reset release has no hold relation to any clock edge
-set_false_path -hold -from [get_ports rst_n]
+if {!$synthesis} {
+    set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports rst_n]
+    # A reset release has no hold relation to any clock edge
+    set_false_path -hold -from [get_ports rst_n]
+}
 
 # alarm is a level of the core domain that the host reads on its own clock.
 # One core period bounds it from its register to the pin.

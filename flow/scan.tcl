@@ -29,6 +29,37 @@ if {$enable_net eq "NULL"} {
 }
 
 # ----------------------------------------------------------------------------
+# Test enables of the register clock gates
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of the gates that it makes from register
+# enables low. scan_en opens them through shift; in capture they follow
+# their enables. The macro clock gates keep test_mode, as the RTL wires them.
+set gates_joined 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+        continue
+    }
+    set test_pin [$inst findITerm SCE]
+    set tie_net  [$test_pin getNet]
+    if {$tie_net eq "NULL"} {
+        error "scan: clock gate [$inst getName] has no test enable net"
+    }
+    set tied 0
+    foreach driver [$tie_net getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+            set tied 1
+        }
+    }
+    if {!$tied} {
+        continue
+    }
+    $test_pin disconnect
+    $test_pin connect $enable_net
+    incr gates_joined
+}
+puts "scan: $gates_joined register clock gates take scan_en as test enable"
+
+# ----------------------------------------------------------------------------
 # Swap
 # ----------------------------------------------------------------------------
 # Until the chains are stitched after placement, each scan input is looped
