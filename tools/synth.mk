@@ -14,7 +14,7 @@ export PDK_ROOT
 # -----------------------------------------------------------------------------
 SYNTH_DIR     ?= $(BUILD)/synth
 SYNTH_TOP     ?= pcmrx_chip
-SYNTH_SDC     ?= constraints/$(NAME)_func.sdc
+SYNTH_SDC     ?= constraints/$(NAME)_synth.sdc
 SYNTH_NETLIST ?= $(SYNTH_DIR)/$(NAME).v
 SYNTH_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SYNTH_SCRIPT  := tools/synth.tcl

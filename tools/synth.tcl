@@ -60,6 +60,14 @@ puts "hand-placed cells kept: [llength $placed_cells]"
 set_dont_touch $placed_cells
 
 # -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+# Each enable shared by four or more register bits becomes a gate of the
+# kit's latch-based cell with a test enable. Synthesis ties the test enable
+# low; the layout's scan stage joins it to scan_en.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 4
+
+# -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 # Paths between registers get 5% more delay than the constraints' derates,
