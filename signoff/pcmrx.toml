@@ -83,6 +83,12 @@ plusargs = ["+test=mbist_fault +probes", "+test=rst_n +probes"]
 workload = "test=workload"
 mode     = "func"
 
+# Release 2.0 holds the workload's power at least 15% below release 1.2's
+# 39.07 mW
+[[goal]]
+figure = "power_mw"
+max    = 33.2
+
 # ----------------------------------------------------------------------------
 # Pins held to their tables
 # ----------------------------------------------------------------------------
