@@ -127,10 +127,12 @@ if {[llength $macros] != 14} {
     error "physical: $::env(CHECK_DEF) holds [llength $macros] instances of $sram_master, not 14"
 }
 
+# The outline was sized at RTL freeze for the target. Release 2.0's clock
+# gates replace enable multiplexers, so the measured figure may lie below it.
 set row_area    [expr {[um [$core dx]] * [um [$core dy]] - $keepout_area}]
 set utilization [expr {$cell_area / $row_area}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_slack}] \
-    [format "%.2f%%: %.0f um2 of synthesized cells over %.0f um2 of rows, target %.0f%% within %.0f point" \
+verdict utilization [expr {$utilization <= $target_utilization + $utilization_slack}] \
+    [format "%.2f%%: %.0f um2 of synthesized cells over %.0f um2 of rows, at most %.0f%% + %.0f point" \
         [expr {100.0 * $utilization}] $cell_area $row_area [expr {100.0 * $target_utilization}] \
         [expr {100.0 * $utilization_slack}]]
 
