@@ -168,11 +168,11 @@ if {$sdc_mode eq "shift"} {
     set_output_delay {*}$core_clock -max 18.0 [get_ports scan_out*]
     set_output_delay {*}$core_clock -min 0.0  [get_ports scan_out*]
 
-    # scan_en has no budget of its own. The tester switches it between shift
-    # and capture, and one shift period bounds it to every scan flop.
-    set_max_delay $clk_period -ignore_clock_latency -from [get_ports scan_en]
-    # scan_en is held around the clk edges, so it has no hold check
-    set_false_path -hold -from [get_ports scan_en]
+    # The tester switches scan_en between shift and capture from 10 to 18 ns
+    # after a clk edge. It also opens the register clock gates, whose latch
+    # closes at the clock's rising edge, so it is timed for hold as well.
+    set_input_delay  {*}$core_clock -max 18.0 [get_ports scan_en]
+    set_input_delay  {*}$core_clock -min 10.0 [get_ports scan_en]
 } else {
     # Outside scan the board ties the chain inputs low, and scan_en holds
     # every scan flop on its data input, so nothing captures them.

@@ -30,7 +30,7 @@ Port               Dir    Clock        Function
 ``ring_sdo``       out    ring_clk     ring serial data out, changed on the rising edge
 ``alarm``          out    clk          high while any unmasked alarm cause is set
 ``test_mode``      in     static       1 in scan test: every domain runs on ``clk``, reset synchronizers bypassed
-``scan_en``        in     static       scan shift enable
+``scan_en``        in     clk          scan shift enable, changed 10 to 18 ns after a rising ``clk`` edge
 ``scan_in[6:0]``   in     clk          scan chain inputs
 ``scan_out[6:0]``  out    clk          scan chain outputs
 =================  =====  ===========  ================================================================================
