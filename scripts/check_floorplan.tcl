@@ -53,8 +53,10 @@ foreach row [$floorplan getRows] {
     set row_area [expr {$row_area + [um $floorplan [$box dx]] * [um $floorplan [$box dy]]}]
 }
 set utilization [expr {$row_area > 0 ? $cell_area / $row_area : 0}]
-judge [expr {abs($utilization - $target_utilization) <= 0.01}] \
-    [format "starting utilization %.2f%% of %.0f um2 of rows, target %.0f%% within 1 point" \
+# Clock gates replace enable multiplexers, so the figure may lie below the
+# target that sized the outline at RTL freeze
+judge [expr {$utilization <= $target_utilization + 0.01}] \
+    [format "starting utilization %.2f%% of %.0f um2 of rows, at most %.0f%% + 1 point" \
         [expr {100 * $utilization}] $row_area [expr {100 * $target_utilization}]]
 
 # ----------------------------------------------------------------------------
