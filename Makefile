@@ -8,7 +8,7 @@ NAME  := pcmrx
 
 export BUILD NAME
 
-.PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-sources doc-images doc-pads FORCE
+.PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-sources clock-report doc-images doc-pads FORCE
 
 all: place
 
@@ -58,6 +58,25 @@ signoff: layout
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay and skew
+# ----------------------------------------------------------------------------
+# Arrivals at the registers of clk, free and behind clock gates, in every
+# mode and corner of the final layout, one session each
+CLOCK_MODES   := func shift mbist
+CLOCK_CORNERS := slow typ fast
+CLOCK_DIR     ?= $(BUILD)/checks/clocks
+
+clock-report: $(BUILD)/pnr/final.def
+	@mkdir -p $(CLOCK_DIR)
+	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do echo $$mode $$corner; done; done | \
+	    xargs -P 3 -n 2 sh -c 'ARRIVAL_DEF=$(BUILD)/pnr/final.def ARRIVAL_SPEF=$(BUILD)/pnr/final.$$1.spef \
+	        ARRIVAL_MODE=$$0 ARRIVAL_CORNER=$$1 $(OPENROAD) -exit -no_init -no_splash scripts/clock_arrivals.tcl \
+	        > $(CLOCK_DIR)/$$0_$$1.log 2>&1 || { echo "clock-report: $$0 $$1 FAILED, see $(CLOCK_DIR)/$$0_$$1.log"; exit 1; }'
+	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    grep '^clocks: ' $(CLOCK_DIR)/$${mode}_$${corner}.log || exit 1; done; done | tee $(CLOCK_DIR)/clocks.txt
+	@test $$(grep -c ' all ' $(CLOCK_DIR)/clocks.txt) -eq 9 || { echo "clock-report: FAIL, a mode or corner gave no figure"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Pictures and tables for the documents
