@@ -235,3 +235,36 @@ Q5    Estimated from the release 1.1 parasitics, hold at the     Measured after 
       nets of 530 to 790 um can be repaired for antennas only    no violation on the new nets
       by a change of layer
 ====  =========================================================  ==========================================================  ==================================
+
+8 Review of change C5
+=====================
+
+Change C5 (specification, sections 9.2 and 10.2) was reviewed against the requirements, the specification, the
+interface and this table, with the synthesized, placed and final netlists of layout run A1 (``runs/power_2_0.rst``), by
+working concrete cases through them: enables at slot and symbol boundaries, a call enabled or disabled in mid-frame,
+``rst_n`` and ``core_srst`` on gated flip-flops, scan shift and capture through the gates, MBIST at 120 MHz, the host's
+reads of registers behind a gate, and the gates' own timing. The review ran no simulation. It found every gate's test
+enable on ``scan_en`` (the 28 wrapper gates on ``test_mode``), every enable from flip-flops of ``clk``, the gated
+flip-flops' resets as before, and no read of the host that depends on a gated clock. Its findings are listed below with
+the change that followed and the run that covers each.
+
+====  =========================================================  ==========================================================  ==================================
+No.   Failing case                                               Fix                                                         Covered by
+====  =========================================================  ==========================================================  ==================================
+R1    ``scan_en`` had only a maximum delay in shift mode and no  ``scan_en`` changes from 10 to 18 ns after a rising         sign-off ``slack`` and ``sdc`` in
+      hold check, while it now also opens 548 gates whose latch  ``clk`` edge (interface, section 1, and specification,      mode shift, every corner
+      closes at the clock's rising edge; with an input delay of  section 8), and the shift constraints give it those input
+      0 its hold at the fast corner was -0.51 ns at a gate and   delays, so that hold is timed and repaired
+      -0.93 ns at a scan flip-flop
+R2    The starting utilization falls to 53.1% on the frozen      The outline stays as RTL freeze fixed it, and the           ``make check-physical`` (reports
+      outline, while the physical check held it within one       physical check now reports the figure and fails above 57%   the figure; seen to fail at 61.07%
+      point of 56%                                               (specification, section 10.2)                               on a bad summary)
+R3    Specification 10.2 said that no tree stands below a gate,  10.2 gives the buffers below the gates and the ingress      this document
+      left the ingress FIFO's 4 gated read-pointer bits out of   FIFO's row, and 6.2 limits the sentence to the SRAM
+      its table, and 6.2 said that every clock gate's enable     wrappers' gates
+      comes from flip-flops that ``core_srst`` clears, which
+      holds only for the SRAM wrappers' gates
+====  =========================================================  ==========================================================  ==================================
+
+C5 adds no RTL, so sign-off's mutants of release 2.0 are those of release 1.2, and no new logic needs a test of the
+extra bench.

@@ -428,8 +428,8 @@ through its own synchronizer, and neither side moves until both have left reset,
 lost after recovery. A call that was enabled before ``core_srst`` restarts only through a new 0-to-1 write of its enable
 bit, which clears its words.
 
-Memories are not reset. Every memory request and every clock gate enable comes from flip-flops that ``rst_n`` and
-``core_srst`` clear, so a reset asserted during a cycle cancels that cycle's accesses before the edge that would take
+Memories are not reset. Every memory request and the enable of every SRAM wrapper's clock gate come from flip-flops
+that ``rst_n`` and ``core_srst`` clear, so a reset asserted during a cycle cancels that cycle's accesses before the edge that would take
 them. A write cut this way leaves its word unchanged, and no word is ever partly written.
 
 6.3 Crossings
@@ -468,9 +468,13 @@ them behind a rising-edge flip-flop, from which it takes its bit half a shift cy
 group holds the bit of the rising-edge flip-flop ahead of it, so a chain of N flip-flops with G falling-edge groups loads
 and unloads in N - G shift cycles. In the RTL the scan inputs drive nothing and the scan outputs are tied low.
 
-Release 1.2 takes its two new flip-flops (the copies of ``hold_residual`` in the BMU and the estimator, change C4) from
-the spare groups, whose flip-flops have no scan input. They stand outside the chains, which keep release 1.1's 6,430
-flip-flops, so in release 1.2 the chains hold every flip-flop but these two.
+Release 1.2 took its two new flip-flops (the copies of ``hold_residual`` in the BMU and the estimator, change C4) from
+the spare groups, whose flip-flops have no scan input, so they stood outside the chains. From release 2.0 on they are
+synthesized with the rest of the RTL, and the chains hold all 6,432 flip-flops.
+
+The register clock gates of change C5 (section 10.2) take ``scan_en`` as their test enable. Every gate is open while
+``scan_en`` is 1, so shift passes every flip-flop, and in the capture cycle each gate follows its enable, so that
+capture also loads the enable logic's decision. The macro wrappers' gates keep ``test_mode`` as their test enable.
 
 7.2 MBIST
 ---------
@@ -491,7 +495,9 @@ path about 2 ns of slack and still leaves about 5.5 ns for the input setup. The 
 A_ADDR at the slow corner) is met with hold buffers.
 
 The port budgets are the specification's: TDM inputs 200 ns and outputs 220 ns to ``tdm_bclk``, ring inputs 45 ns and
-outputs 50 ns to ``ring_clk``, scan ports 18 ns to ``clk`` in shift mode, each port with a 10 pF board load. The output
+outputs 50 ns to ``ring_clk``, scan ports 18 ns to ``clk`` in shift mode, each port with a 10 pF board load.
+``scan_en`` changes from 10 to 18 ns after a rising ``clk`` edge in shift mode, and is timed for setup and hold to every
+scan flip-flop and register clock gate. The output
 pad (``sg13g2_IOPadOut16mA``) drives 10 pF in about 4.2 ns.
 
 9 Floorplan
@@ -578,9 +584,14 @@ C4    Configuration word 2, bit 10 (``hold_residual``) holds the       A call wh
       residual taps 32 to 47 while the echo taps adapt (3.1); the      (start-up, a retrain) trains its residual taps on
       BMU copies it into bit 53 of H1 word 3 beside ``adapt``, and     wrong decisions. Release 1.2 makes the change in
       each lane decodes from the step counter whether a correction     metal alone from the spare groups of release 1.1's
-      belongs to a residual tap. The RTL and test changes are the      layout (``runs/eco_1_2.rst``)
-      diffs in ``eco/``, which the build applies to a copy of the
-      project; ``rtl/`` stays release 1.1's
+      belongs to a residual tap. Release 1.2 made it as a metal-only   layout (``runs/eco_1_2.rst``)
+      ECO (commit 865b90e); from release 2.0 on it stands in
+      ``rtl/``, and its two registers are scan flip-flops of the
+      chains
+C5    Every register enable shared by four or more bits becomes an     At the workload, release 1.2's flip-flops and
+      integrated clock gate in synthesis, whose test enable the        clock tree took 35.7 of its 39.07 mW while its
+      layout joins to ``scan_en`` (section 10.2). The RTL is           flip-flops changed in 2.0% of the cycles on
+      unchanged                                                        average (section 10.1)
 ====  ===============================================================  ==================================================
 
 9.3 Row plan 1.1
@@ -667,3 +678,75 @@ layer adjustments           0.65, 0.50, 0.15, 0.15                 0.60, 0.15, 0
 In plan 1.1 channel E holds the lanes and the history logic, faced by five macros, band M the BMU, ACS, scheduler,
 MBIST controller, register bank, egress reader, packer and H1 write stage, faced by H1, M1 and M0, and channel V the
 traceback and survivor write path, faced by six macros.
+
+10 Power
+========
+
+10.1 Workload power of release 1.2
+----------------------------------
+
+Power is judged at the typical corner (1.2 V, 25 C) in mode func at 120 MHz, on the activity of the bench's
+``workload`` run (128 calls, 5.29 ms), with the extracted parasitics of the final layout. Release 1.2 took 39.07 mW
+there. The groups below are sign-off's figures of that layout (commit 865b90e, run P0 of ``runs/power_2_0.rst``).
+
+=============  ==========  ======================================================================================
+Group          Power (mW)  Contents
+=============  ==========  ======================================================================================
+Sequential     22.73       6,430 flip-flops of the logic, the SRAM wrappers' read registers and the spare flip-flops
+Clock          13.01       clock tree buffers, the clock wires, the 28 clock gates of the SRAM wrappers
+Combinational  2.06        logic cells and repair buffers
+Macro          0.88        fourteen SRAMs
+Pad            0.40        pad cells
+=============  ==========  ======================================================================================
+
+Every flip-flop but the SRAM wrappers' read registers took the 120 MHz clock in every cycle, about 3.5 uW each,
+while the flip-flops of the ``clk`` domain changed in 2.0% of the cycles on average (9% in the MAC lanes, under 1% in
+the scheduler, register bank and estimator control). Clock pins and the tree that drives them were therefore most of
+the power. Combinational logic, the part that operand isolation would reduce, is 5% of the total, and the SRAMs'
+clocks are already gated by their wrappers.
+
+10.2 Register clock gates
+-------------------------
+
+Synthesis turns each register enable of the RTL that four or more bits share into a clock gate of the kit's
+latch-based cell with a test enable (``sg13g2_slgcp_1``), and removes the multiplexer that held those bits. A gate
+takes three to six flip-flops, so a set of more bits takes several gates on one enable. The clock tree builder still
+puts two to five levels of buffers below each gate (two below 515 of the 548 gates in layout run A1), which stop with
+the gate. The function is unchanged. The table gives the gated bits by unit
+(synthesis of layout run A1, ``runs/power_2_0.rst``).
+
+=========================  ==========  ===========  =============================================================
+Unit                       Registers   Gated bits   Registers without a gate
+=========================  ==========  ===========  =============================================================
+Scheduler                  943         629          call activity and enable flags (one condition per bit), tokens
+Estimator control          666         596          tap and history addresses
+MAC lanes (each)           350         160          multiplier pipeline, operands, correction
+BMU                        705         357          call mask (one condition per bit), distances, products
+ACS                        386         300          sums, results, selects
+Register bank              354         225          read and response words
+Egress FIFO, reader        380         340          pointers and synchronizers
+Ingress FIFO               598         4            storage words and pointers, written on ``tdm_bclk``; the 4 are
+                                                    the read pointer
+Ring interface             220         85           ring shift register, held address and data
+Packer, traceback          82          72
+MBIST controller           68          23           fail flags, address
+=========================  ==========  ===========  =============================================================
+
+In all, 548 gates hold 2,951 of the 6,432 flip-flops. The H1 write stage, the TDM interface, the ingress FIFO's
+storage (written on ``tdm_bclk``) and the synchronizers have no enable and keep a free clock. A gate's enable is timed as a clock-gating
+check at the gate in every mode and corner, with the same uncertainty and derates as the registers. The clock tree is
+built through the gates, which placement puts beside their flip-flops. In shift mode every gate is open (section 7.1),
+and in mode mbist the MBIST controller's gates follow their enables as in mode func, so MBIST still runs at 120 MHz.
+Resets do not pass the gates. A gated flip-flop is reset asynchronously as before, and the host reads every register
+through the register bank's read path, not through a clock.
+
+Other measures were weighed against the figures of section 10.1 and not taken. Operand isolation of the lanes'
+multipliers and adders acts on combinational power, 2.06 mW in all, and would save well under 1 mW. The SRAMs take
+0.88 mW behind their own gates. Leakage is 0.02 mW, so downsizing after timing closure acts only through input
+capacitance. By estimate the gates save the clock power of the gated bits (about 10 mW of flip-flop power) and a
+share of the tree behind them, for about 1 mW of gate power, which reaches the target of 33.2 mW (15% below
+39.07 mW) with margin.
+
+Synthesized cells take 539,009 um2 with the gates, against 568,006 um2 without them, so the starting utilization on
+the outline that RTL freeze fixed (section 9.1) falls from 56.0% to 53.1%. The outline, and with it the die, stays.
+
