@@ -314,9 +314,10 @@ module mac_lane
     assign tap_next            = tap_adapt ? tap_saturated : $signed(old_taps[19:0]);
 
     // The step that the decode reads: out of reset, a correction arrives only
-    // in phases 1 to 3 of groups 1 to WORDS
+    // in phases 1 to 3 of groups 1 to WORDS. Unknown values before the first
+    // reset are not out of reset.
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (rst_n && !$isunknown({correction_valid, step_valid, step_phase, step_group})) begin
             assert (!correction_valid || (step_valid && step_phase >= 3'd1 && step_phase <= 3'd3
                                           && step_group >= 5'd1 && int'(step_group) <= WORDS));
         end
