@@ -90,6 +90,18 @@ figure = "power_mw"
 max    = 33.2
 
 # ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# The tester changes scan_en 10 to 18 ns after a rising clk edge in scan test
+# (interface, section 1); it also opens the register clock gates
+[[timing.port]]
+name     = "scan_en"
+modes    = ["shift"]
+input_ns = [10.0, 18.0]
+driver   = "sg13g2_buf_4"
+load_ff  = 10000
+
+# ----------------------------------------------------------------------------
 # Pins held to their tables
 # ----------------------------------------------------------------------------
 [[timing.macro_pin]]
