@@ -317,7 +317,7 @@ module mac_lane
     // in phases 1 to 3 of groups 1 to WORDS. Unknown values before the first
     // reset are not out of reset.
     always @(posedge clk) begin
-        if (rst_n && !$isunknown({correction_valid, step_valid, step_phase, step_group})) begin
+        if (rst_n && (^{correction_valid, step_valid, step_phase, step_group}) !== 1'bx) begin
             assert (!correction_valid || (step_valid && step_phase >= 3'd1 && step_phase <= 3'd3
                                           && step_group >= 5'd1 && int'(step_group) <= WORDS));
         end
