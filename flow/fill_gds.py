@@ -86,11 +86,14 @@ stripe_columns = {"Activ": 4, "GatPoly": 5}
 # ----------------------------------------------------------------------------
 # Fill patterns: layer, GDS layer, size, pitch, spacing to drawn shapes
 # ----------------------------------------------------------------------------
+# Metal2 fill stands closer than the others: at a 4 um pitch the 800 um
+# window at (1200, 800) of release 2.0 held 24.75% of Metal2, under the 25%
+# of rule M2Fil.h (run S9).
 patterns = [
     ("Activ",     1,   4.0, 5.0,  1.1),
     ("GatPoly",   5,   5.0, 5.8,  1.1),
     ("Metal1",    8,   3.0, 4.0,  0.42),
-    ("Metal2",    10,  3.0, 4.0,  0.42),
+    ("Metal2",    10,  3.0, 3.6,  0.42),
     ("Metal3",    30,  3.0, 4.0,  0.42),
     ("Metal4",    50,  3.0, 4.0,  0.42),
     ("Metal5",    67,  3.0, 4.0,  0.42),
