@@ -11,10 +11,6 @@ PCMRX Reference Model and Vectors
 1 Model
 =======
 
-The residual hold of change C4 (specification section 9.2) is part of release 1.2's copy of the model, vectors and
-bench, which ``eco/c4_test.diff`` makes from those of release 1.1 in ``build/eco/src``; ``model/`` and ``tests/`` stay
-release 1.1's. What this note says of ``hold_residual``, ``writes.hex`` and ``status.hex`` holds for that copy.
-
 The reference model (``model/pcmrx_model.py``, Python 3 standard library only) computes one call's symbol as the
 specification's sections 2, 3 and 5.2 define it, bit for bit: the estimator with its delayed LMS update, the precoder
 inverse and branch metrics, add-compare-select, the 24-step traceback and the byte packer. The estimator holds the

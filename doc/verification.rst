@@ -11,11 +11,9 @@ PCMRX Verification
 1 Testbench
 ===========
 
-Release 1.2 (change C4, specification section 9.2) is made on a copy of the project: ``tb/``, ``model/`` and
-``tests/`` hold release 1.1's bench, model and vectors, and ``eco/c4_test.diff`` changes them for the residual hold.
-The build applies it in ``build/eco/src`` (``make eco-synth`` and the targets after it), and release 1.2's sign-off
-configuration runs the bench from there. What this document says of ``hold_residual``, ``writes.hex`` and
-``status.hex`` holds for that copy alone.
+From release 2.0 on, ``tb/``, ``model/`` and ``tests/`` hold change C4 (specification section 9.2), the residual
+hold, which release 1.2 made on a copy of the project. The main bench, its package, the ring host, the highway driver
+and the cases ``workload``, ``limits`` and ``bits6`` are locked while the power work of release 2.0 goes on.
 
 The top-level testbench ``pcmrx_tb`` holds the chip as ``dut``, pad ring included, together with a highway driver and
 checker (``tdm_highway``), a register ring host (``ring_host``) and the clock generators. It is written from the
@@ -340,7 +338,10 @@ Run                  Stimulus                                    Checks         
 
 The hold checks of the ``bits6`` run were seen to fail on the copies below, each with one change to the RTL or to the
 case, made in a scratch folder and not kept. The copies are not in the repository, so the table cannot be rerun from
-it; they were run once, when the checks were written, and not again on the release commit. Each ran in the two-state build of the main bench. Frames are those of
+it; they were run once, when the checks were written. Three of them, one in each part of C4, are kept as sign-off
+faults in ``tests/faults`` (the hold bit's load from word 2, the lane's residual decode one correction late, and the
+hold bit written to bit 54 of H1 word 3), and every whole sign-off run plants each and sees the main bench fail (run
+F1 and the release runs). Each ran in the two-state build of the main bench. Frames are those of
 the first failing H1 read.
 
 ===========================================================  ==============================================  =======
