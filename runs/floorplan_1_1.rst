@@ -174,4 +174,4 @@ centre of channel E is no longer the hot spot, and what remains lies at the west
 
 .. image:: ../doc/images/release_1.0/route_congestion.png
 
-.. image:: ../doc/images/route_congestion.png
+.. image:: ../doc/images/release_1.1/route_congestion.png
