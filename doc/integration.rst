@@ -17,16 +17,15 @@ pads on each edge. The core runs from one 1.2 V supply (``VDD``, ``VSS``) and th
 (``doc/spec.rst``) and the PCMRX Interface (``doc/interface.rst``). These notes give what a board, a package and a
 tester need on top of them.
 
-Release 1.2 (``doc/release_1.2.rst``) is release 1.1's layout with change C4 of the specification (section 9.2),
-made in Metal1 to Metal5 from the spare groups; its sign-off run ended with ``SIGNOFF PASS``. The pads, pins,
-abstract, supplies, scan chains and top metals are those of release 1.1. Every figure below names the run that gave
-it; release 1.1's figures are kept where release 1.2 did not change them.
+Release 2.0 (``doc/release_2.0.rst``) is an all-layer layout of the RTL with changes C4 and C5 of the specification
+(section 9.2) on release 1.1's outline, pads, pad order and row plan. C5 gates the clock of every register that
+loads under an enable, which cut the core power at the workload from 39.07 to 23.80 mW. Every figure below names the
+run that gave it.
 
 1.1 Hand-off views
 ------------------
 
-``make eco-handoff`` writes the views below of release 1.2 into ``build/eco/handoff/`` from the patched layout
-database, and ``make handoff`` those of release 1.1 into ``build/handoff/``. The parasitics are
+``make handoff`` writes the views below into ``build/handoff/`` from the final layout database. The parasitics are
 the ones that the sign-off command extracts for its own timing, one file for each corner, and each timing model is
 written in a session that has only its own corner loaded.
 
@@ -154,28 +153,28 @@ has its own constraints (``pcmrx_func.sdc``, ``pcmrx_mbist.sdc``, ``pcmrx_shift.
 ======
 
 Seven chains hold every flip-flop of the three domains and run from ``scan_in[k]`` to ``scan_out[k]``. The table
-gives them as ``pcmrx_scan.chains`` of hand-off run H3 traced them on the final database of release 1.1.
+gives them as ``pcmrx_scan.chains`` of hand-off run H6 traced them on the final database of release 2.0.
 
 =====  ===============  ================  ==========  ============  ===============================
 Chain  Input            Output            Flip-flops  Falling edge  Domains in functional mode
 =====  ===============  ================  ==========  ============  ===============================
 0      ``scan_in[0]``   ``scan_out[0]``   919         0             ``clk``
 1      ``scan_in[1]``   ``scan_out[1]``   919         0             ``clk``
-2      ``scan_in[2]``   ``scan_out[2]``   918         0             ``clk``
-3      ``scan_in[3]``   ``scan_out[3]``   919         0             ``clk``, ``ring_clk``
-4      ``scan_in[4]``   ``scan_out[4]``   918         0             ``clk``, ``ring_clk``, ``tdm_bclk``
+2      ``scan_in[2]``   ``scan_out[2]``   919         0             ``clk``
+3      ``scan_in[3]``   ``scan_out[3]``   919         0             ``clk``
+4      ``scan_in[4]``   ``scan_out[4]``   919         0             ``clk``, ``ring_clk``
 5      ``scan_in[5]``   ``scan_out[5]``   919         0             ``clk``, ``ring_clk``, ``tdm_bclk``
 6      ``scan_in[6]``   ``scan_out[6]``   918         9             ``clk``, ``tdm_bclk``
 =====  ===============  ================  ==========  ============  ===============================
 
-The chains hold 6,430 flip-flops. The 60 flip-flops of the spare-cell groups are in no chain, and the file lists
-them at its end. In release 1.2 two of them carry logic: ``u_spare_e_6_dfrbpq_1_0`` holds ``u_est.hold_residual`` and
-``u_spare_m_4_dfrbpq_1_0`` holds ``u_bmu.hold_residual_q``, clocked and reset with the units they join. A spare
-flip-flop has no scan input, so these two registers are neither loaded nor observed by a scan pattern; a tester
-reaches them through configuration word 2 and H1 word 3 (PCMRX Interface, section 6). ``make check-scan`` on release
-1.2's final netlist reported the two (``2 spare flip-flops in use, on a clock and outside the chains``) and shifted
-every chain end to end. The other 58 keep their inputs tied. The chains file of release 1.2 (hand-off run H4) is
-that of release 1.1, byte for byte.
+The chains hold all 6,432 flip-flops of the logic, change C4's two registers among them (hand-off run H6 of
+release 2.0). The 60 flip-flops of the spare-cell groups are in no chain, keep their inputs tied, and are listed at the
+end of the chains file.
+
+The 548 register clock gates of change C5 take ``scan_en`` as their test enable, so every gate is open while
+``scan_en`` is high and every flip-flop shifts. In capture, with ``scan_en`` low, each gate follows its functional
+enable, and a flip-flop behind a closed gate keeps its bit. The SRAM wrappers' 28 gates take ``test_mode`` and stay
+open through shift and capture.
 
 A shift cycle moves every chain by one bit. Shift and capture both run on ``clk`` at 25 MHz, with the timing below,
 which ``pcmrx_shift.sdc`` constrains.
@@ -183,7 +182,8 @@ which ``pcmrx_shift.sdc`` constrains.
 - ``scan_in`` may change from the rising edge of ``clk`` up to 18 ns after it, and must then hold until the next
   rising edge.
 - ``scan_out`` is valid from 18 ns before the next rising edge of ``clk``.
-- ``scan_en`` is switched between clock edges and has one period to reach every scan flip-flop.
+- ``scan_en`` may change from 10 to 18 ns after a rising edge of ``clk``, and must then hold until 10 ns after the
+  next one. It opens the register clock gates as well as the scan inputs, so it is timed for hold.
 
 The falling-edge flip-flops of the TDM inputs (nine) lead chain 6. They take ``scan_in[6]`` at the falling edge of
 ``clk``, half a period after it changes, and pass it to the rising-edge flip-flops behind them in the next half
@@ -191,7 +191,7 @@ period, so the chain still shifts one bit a cycle. No chain ends on the first st
 
 A test pattern is loaded by one shift of the longest chain (919 cycles) with ``scan_en`` high, captured by one or
 more ``clk`` periods with ``scan_en`` low, and unloaded by the next shift. The polarity column of
-``pcmrx_scan.chains`` gives each flip-flop's value relative to the bit shifted in, and the H3 chains have no
+``pcmrx_scan.chains`` gives each flip-flop's value relative to the bit shifted in, and the H6 chains have no
 inversion.
 
 7 MBIST
@@ -228,21 +228,22 @@ enabling a call clears its words, so traffic can follow without a reset.
 8 Power
 =======
 
-Sign-off runs S6 (release 1.1, ``runs/signoff_third.rst``) and S7 (release 1.2, ``runs/eco_1_2.rst``) measured the
+Sign-off runs S8 (release 1.2, ``doc/release_1.2.rst``) and S11 (release 2.0, ``doc/release_2.0.rst``) measured the
 power and the static IR drop of the layout at the typical corner, on the testbench's workload run (all 128 calls in
-traffic, ``clk`` at 8.334 ns). The table gives them with the limits.
+traffic, ``clk`` at 8.333 ns). The table gives them with the limits.
 
 ==============================  ===========  ===========  ==================================================
-Figure                          S6           S7           Limit
+Figure                          S8           S11          Limit
 ==============================  ===========  ===========  ==================================================
-Core power at the workload      39.03 mW     39.07 mW     none
-Static IR drop on ``VDD``       0.22%        0.22%        1.6% at the workload (2% at 1.25 times its power)
-Static IR drop on ``VSS``       0.16%        0.16%        1.6%
+Core power at the workload      39.07 mW     23.80 mW     33.2 mW (goal of release 2.0)
+Static IR drop on ``VDD``       0.22%        0.14%        1.6% at the workload (2% at 1.25 times its power)
+Static IR drop on ``VSS``       0.16%        0.10%        1.6%
 ==============================  ===========  ===========  ==================================================
 
-At 1.2 V the workload draws about 33 mA from ``VDD``. The drop was computed with the grid fed only at the six core
-supply pads of each rail. The pads' own current and the power of the I/O supply, which charges the 10 pF board
-loads, were not measured.
+At 1.2 V the workload draws about 20 mA from ``VDD``. The register clock gates of release 2.0 cut the power of the
+flip-flops and the clock tree; a workload whose calls change their state more often than the bench's will draw
+more. The drop was computed with the grid fed only at the six core supply pads of each rail. The pads' own current
+and the power of the I/O supply, which charges the 10 pF board loads, were not measured.
 
 9 Package and board
 ===================
@@ -289,33 +290,34 @@ Cell                      Protection
 10 Checks
 =========
 
-The table gives what was checked on the layout of release 1.2 and its views, with the run that did it. Run S8 is the
-whole sign-off run (``make signoff``) on a clean checkout of commit 865b90e, release 1.2 (``doc/release_1.2.rst``),
-which ended with ``SIGNOFF PASS``; runs N6 and H5 are ``make eco-checks-final`` and ``make eco-handoff`` on its build.
+The table gives what was checked on the layout of release 2.0 and its views, with the run that did it. Run S11 is
+the whole sign-off run (``make signoff``) on a clean checkout of commit f67f188, release 2.0 (``doc/release_2.0.rst``);
+run N7 is ``make checks-final`` on run S9's build, whose final netlist and DEF S11 shares (SHA-256 ``d49874bd...``),
+and H6 is ``make handoff`` on S11's build.
 
 ==================================  ==========================================================  ======================
 Check                               Result                                                      Run
 ==================================  ==========================================================  ======================
-DRC of the filled, seal-ringed GDS  no violation of the main and density rules                  S8
-LVS                                 no violation                                                S8
-Antennas and routing rules          none                                                        S8
-Frozen against release 1.1          no change of base layers, pins, pin order, outline or the   S8
-                                    top metals; no cell added, removed, resized or moved
-Static IR drop, power               0.22% on ``VDD``, 0.16% on ``VSS`` at 39.07 mW              S8
-Setup, slow corner                  +0.519 ns (func, mbist), +12.20 ns (shift)                  S8
-Hold, fast corner                   +0.154 ns                                                   S8
-Slew, capacitance, fanout           no violation                                                S8
-Port budgets                        met against the clock at the pin                            S8
-Equivalence of the final netlist    proved against synthesis of the changed RTL and against     S8
-                                    the RTL, with ``scan_en`` at 0
-MBIST on the final netlist          all 14 macros pass in the testbench run ``test=mbist``      S8 (gatesim)
-Timed MBIST, planted fault          pass with the slow-corner SDF, fault reported for S5 alone  N6
-Scan shift, reset outputs           every chain shifted end to end; outputs known after reset   S8, N6
-Die                                 3367 x 2054 um, the outline of RTL freeze                   S8
-Parasitics of sign-off              3 of 3 corners pass ``signoff run --only parasitics``       H5
-Pad tables                          64 bond pads, each on its port or rail, every supply pad    S6, ``make doc-pads``
-                                    on the rail of its cell; pins and pads unchanged in S8
-Read-back of the views              abstract, three timing models and both netlists read by     H5
+DRC of the filled, seal-ringed GDS  no violation of the main and density rules                  S11
+LVS                                 no violation                                                S11
+Antennas and routing rules          none                                                        S11
+Static IR drop, power               0.14% on ``VDD``, 0.10% on ``VSS`` at 23.80 mW              S11
+Setup, slow corner                  +0.027 ns (func, mbist), +2.047 ns (shift)                  S11
+Hold, fast corner                   +0.149 ns                                                   S11
+Clock gates                         setup and hold of every gate's enable met in every mode     S11
+Slew, capacitance, fanout           no violation                                                S11
+Port budgets                        met against the clock at the pin, ``scan_en`` included      S11
+Equivalence of the final netlist    proved against synthesis and against the RTL, with          S11
+                                    ``scan_en`` at 0
+MBIST on the final netlist          all 14 macros pass in the testbench run ``test=mbist``      S11 (gatesim)
+Timed MBIST, planted fault          pass with the slow-corner SDF, fault reported for its       N7
+                                    macro alone
+Scan shift, reset outputs           every chain shifted end to end; outputs known after reset   S11, N7
+Die                                 3367 x 2054 um, the outline of RTL freeze                   S11
+Parasitics of sign-off              3 of 3 corners pass ``signoff run --only parasitics``       H6
+Pad tables                          64 bond pads, each on its port or rail, every supply pad    ``make doc-pads`` on
+                                    on the rail of its cell; pins and pads as in release 1.1    S11's final DEF
+Read-back of the views              abstract, three timing models and both netlists read by     H6
                                     OpenROAD, with the same 37 signal ports
 ==================================  ==========================================================  ======================
 

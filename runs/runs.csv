@@ -37,3 +37,13 @@ eco_e1,2026-12-22,e2a4e0c+,signoff,0.519,,0.154,,0,,,release 1.2 ECO layout; who
 eco_e2,2026-12-22,e066f63+,signoff,,,,,,,,sources, gatesim, power, ir and frozen of the ECO configuration with the test diff; all nine pass; see eco_1_2.rst
 signoff_s7,2026-12-22,0e64fe1,signoff,0.519,0.000,0.154,,0,32032,785588,whole sign-off of release 1.2 from a clean checkout; SIGNOFF PASS with 30 checks; see eco_1_2.rst
 signoff_s8,2026-12-22,865b90e,signoff,0.519,0.000,0.154,,0,32032,785588,release run of release 1.2 with metal-only goals; SIGNOFF PASS with 30 checks; N6 and H5 pass; see release_1.2.rst
+power_p0,2026-12-22,865b90e,signoff,,,,,,,,release 1.2's layout rebuilt (final DEF 18de01bf as S8) and its power check alone: 39.073 mW; broken down by unit in power_2_0.rst
+faults_f1,2026-12-22,cb02426+,signoff,,,,,,,,the three C4 faults of tests/faults; each caught by the main bench; see power_2_0.rst
+layout_a1,2026-12-22,396ec1b,final,0.245,0.000,0.148,2669,0,29140,,register clock gates by synthesis (548 gates); power 23.73 mW; run Q1 (slack electrical clocks sdc structure crossings equiv rtl placement routing) passes; see power_2_0.rst
+signoff_s9,2026-12-22,a0f8719,signoff,,,,3062,1,27428,,release layout; SIGNOFF FAIL on sdc (no scan_en budget in the configuration) and drc (Metal2 density 24.75% in one window); power 23.80 mW; see power_2_0.rst
+ci_c2,2026-12-22,a0f8719,ci,,,,,,,,.ci/run: 7 passed, 2 failed (reset outputs: C4 assertion before the first reset; early sign-off: scan_en budget)
+signoff_s10,2026-12-22,3e82780,signoff,,,,3062,,27428,,same layout as S9 (final DEF d49874bd); rtl stopped on $isunknown in the RTL reader; stopped by hand
+ci_c3,2026-12-22,f67f188,ci,,,,,,,,.ci/run with an empty HOME: 9 passed, 0 failed, 2553 s beside S11
+handoff_h6,2026-12-22,f67f188,handoff,,,,,,,,make handoff on S11's build: every view written and checked, 302 s
+signoff_s11,2026-12-22,f67f188,signoff,0.027,0.000,0.149,3062,0,27428,773970,release run of release 2.0 from a clean checkout; SIGNOFF PASS with 30 checks; power 23.80 mW; own checks pass; 134 min at a load of 10 to 20; see release_2.0.rst
+checks_n7,2026-12-22,a0f8719,checks-final,,,,,,,,make checks-final on S9's build (final DEF d49874bd as S11): timed MBIST 3270 s and mbist_fault pass; scan shift and reset outputs pass
