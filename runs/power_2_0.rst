@@ -108,7 +108,7 @@ no port budget in the configuration (fixed in commit 3e82780), and ``drc``, wher
 24.75% of Metal2 against the 25% of rule M2Fil.h (the fill's Metal2 pitch went from 4.0 to 3.6 um in commit f67f188).
 Every other check passed, ``power`` at 23.80 mW among them. CI run C2 on commit a0f8719 found that change C4's lane
 assertion fires in the four-state reset-output simulation before the first reset (guarded in commits ee3e01e and
-baa7df3). Runs S9, S10 and S11 built the same layout: the final DEF of S9 and S10 had SHA-256 ``d49874bd...``.
+baa7df3). Runs S9, S10 and S11 built the same layout: the final DEF of each had SHA-256 ``d49874bd...``.
 
 The global route of the release layout overflows its adjusted capacity by 3,062 tracks before detailed routing,
 against 1,922 for release 1.1's layout, and the tightest area is again channel E near (1382, 619) um. The route stage's
