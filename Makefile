@@ -8,7 +8,7 @@ NAME  := pcmrx
 
 export BUILD NAME
 
-.PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-sources clock-report clock-breakdown doc-images doc-pads FORCE
+.PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-sources clock-report clock-breakdown hold-report doc-images doc-pads FORCE
 
 all: place
 
@@ -91,6 +91,23 @@ clock-report: $(BUILD)/pnr/final.def
 	        else printf "clock-report: spread in %s at the %s corner %s ns, within %s ns\n", $$2, $$3, spread, limit } } \
 	    END { for (i = 1; i <= count; i++) if (!(wanted[i] in found)) { print "clock-report: FAIL, no figure for " wanted[i]; bad = 1 } \
 	          exit bad }' $(CLOCK_DIR)/clocks.txt
+
+# ----------------------------------------------------------------------------
+# Hold cells by path class
+# ----------------------------------------------------------------------------
+# The worst hold path through each hold cell in every mode and corner of the
+# final layout, one session each; each cell goes to the scene of least slack
+HOLD_DIR ?= $(BUILD)/checks/hold
+
+hold-report: $(BUILD)/pnr/final.def
+	@mkdir -p $(HOLD_DIR)
+	@for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do echo $$mode $$corner; done; done | \
+	    xargs -P 3 -n 2 sh -c 'HOLD_DEF=$(BUILD)/pnr/final.def HOLD_SPEF=$(BUILD)/pnr/final.$$1.spef \
+	        HOLD_MODE=$$0 HOLD_CORNER=$$1 HOLD_TABLE=$(HOLD_DIR)/$$0_$$1.tsv \
+	        $(OPENROAD) -exit -no_init -no_splash scripts/hold_cells.tcl > $(HOLD_DIR)/$$0_$$1.log 2>&1 \
+	        || { echo "hold-report: $$0 $$1 FAILED, see $(HOLD_DIR)/$$0_$$1.log"; exit 1; }'
+	@python3 scripts/hold_table.py $(HOLD_DIR)/hold_cells.txt \
+	    $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(HOLD_DIR)/$(mode)_$(corner).tsv))
 
 # ----------------------------------------------------------------------------
 # Pictures and tables for the documents
