@@ -41,6 +41,7 @@ PNR_PDN_INPUTS       := $(PNR_DIR)/2_scan.key $(PNR_SDC_FILES) $(PNR_COMMON) $(P
 PNR_PLACE_INPUTS     := $(PNR_DIR)/3_pdn.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_PLACE_STEPS) \
                         flow/scan_chains.tcl flow/supply_check.tcl
 PNR_CTS_INPUTS       := $(PNR_DIR)/4_place.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_CTS_STEPS) flow/macro_clock.tcl \
+                        flow/gate_copies.tcl flow/scan_reorder.tcl \
                         tools/pnr_aim.tcl tools/pnr_tree.tcl \
                         flow/supply_check.tcl flow/loads.tcl
 PNR_ROUTE_INPUTS     := $(PNR_DIR)/5_cts.key $(PNR_SDC_FILES) $(PNR_COMMON) $(PNR_ROUTE_STEPS) \
