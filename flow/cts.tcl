@@ -15,43 +15,7 @@ foreach {layer adjustment} $layer_adjustments {
 # ----------------------------------------------------------------------------
 # Gates beside their registers
 # ----------------------------------------------------------------------------
-# Placement puts a register clock gate near the logic of its enable, which
-# one net shares with several gates. A gate whose registers lie far from it
-# gets a long tree below it, which routing makes later than the tree builder
-# planned (runs/clock_2_1.rst, part 1). A gate that reaches a register over
-# gate_reach um away moves to the median place of its registers before the
-# tree is built. Moving all 562 gates (attempt A7) lengthened their enable
-# nets and raised the global route's overflow from 2,451 to 3,985 tracks.
-set moved_gates 0
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match sg13g2_slgcp* $master] || [string match $macro_clock_gate [$inst getName]]} {
-        continue
-    }
-    lassign [$inst getLocation] gate_x gate_y
-    set xs {}
-    set ys {}
-    set reach 0
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
-            set reach [expr {max($reach, abs($x - $gate_x) + abs($y - $gate_y))}]
-        }
-    }
-    if {[llength $xs] == 0 || $reach <= $gate_reach * $dbu} {
-        continue
-    }
-    set middle [expr {[llength $xs] / 2}]
-    $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
-    $inst setPlacementStatus PLACED
-    incr moved_gates
-}
-detailed_placement
-check_placement
-puts "cts: $moved_gates register clock gates reaching over $gate_reach um moved beside their registers"
+source flow/gate_copies.tcl
 
 # ----------------------------------------------------------------------------
 # Trees
@@ -90,6 +54,11 @@ hang_macro_clocks $block $macro_clock_gate $macro_clock_advance \
 
 estimate_parasitics -placement
 report_macro_clocks branch
+
+# ----------------------------------------------------------------------------
+# Scan chains by the tree
+# ----------------------------------------------------------------------------
+source flow/scan_reorder.tcl
 
 # ----------------------------------------------------------------------------
 # Synchronizer inputs

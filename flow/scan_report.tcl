@@ -183,6 +183,8 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set polarity 0
     set elements {}
     set falling  0
+    set groups   0
+    set edge     rise
     set sources  {}
     while {1} {
         set loads [chain_loads $net $chain_ends]
@@ -203,9 +205,13 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
         dict set scan_flops $name 1
         lassign [clock_source [[$target findITerm CLK] getNet]] source clock_inversions
+        set previous_edge $edge
         set edge [expr {$clock_inversions % 2 ? "fall" : "rise"}]
         if {$edge eq "fall"} {
             incr falling
+            if {$previous_edge eq "rise" && [llength $elements] > 0} {
+                incr groups
+            }
         }
         if {$source ni $sources} {
             lappend sources $source
@@ -217,7 +223,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
     }
     dict set chains  $chain $elements
-    dict set summary $chain [list [llength $elements] $falling $polarity $sources]
+    dict set summary $chain [list [llength $elements] $falling $groups $polarity $sources]
 }
 
 set missed {}
@@ -257,16 +263,18 @@ puts $stream [format "  clock       clk, period %.3f ns, rising edge first; ever
 puts $stream "  scan_in     changes 0 to 18 ns after the rising edge of clk"
 puts $stream "  scan_out    valid 18 ns before the next rising edge of clk"
 puts $stream "  hold        tdm_fsync, tdm_rx, tdm_echo, ring_sdi and ring_load at fixed levels"
-puts $stream "  shift       one bit a period; falling-edge flops lead their chain"
+puts $stream "  shift       one bit a period; a group of falling-edge flops takes the bit of the"
+puts $stream "              rising-edge flop ahead of it half a period later, so a chain of N flops"
+puts $stream "              with G such groups loads and unloads in N - G periods (cycles)"
 puts $stream "  order       position 1 is next to scan_in, the last is next to scan_out"
 puts $stream "  names       instances as in the netlist, without Verilog escapes"
 puts $stream "  outside     flip-flops in no chain, listed at the end"
 puts $stream ""
 puts $stream [format "chains %d flops %d" $scan_chain_count $total]
 dict for {chain figures} $summary {
-    lassign $figures length falling polarity sources
-    puts $stream [format "chain %d scan_in\[%d\] scan_out\[%d\] length %d falling %d inverting %s sources %s" \
-        $chain $chain $chain $length $falling [expr {$polarity ? "yes" : "no"}] [join $sources ,]]
+    lassign $figures length falling groups polarity sources
+    puts $stream [format "chain %d scan_in\[%d\] scan_out\[%d\] length %d falling %d groups %d cycles %d inverting %s sources %s" \
+        $chain $chain $chain $length $falling $groups [expr {$length - $groups}] [expr {$polarity ? "yes" : "no"}] [join $sources ,]]
 }
 puts $stream [format "outside %d" [llength $outside]]
 dict for {chain elements} $chains {

@@ -138,6 +138,10 @@ set sram_m5_pitch      30.24
 set scan_chain_count   7
 set scan_balance       0.05
 set scan_enable_fanout 16
+
+# Sibling branches of the tree whose latest clock arrivals lie within this
+# window, ns, count as equally late when a chain is ordered after the tree
+set scan_order_window  0.02
 set scan_flop_map      {
     sg13g2_dfrbp_1  sg13g2_sdfrbp_1
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
@@ -167,8 +171,8 @@ set cts_max_skew         0.15
 # registers never get it.
 set cts_ndr              half
 
-# Reach of a register clock gate to its farthest register, um, beyond which
-# the gate moves beside its registers before the tree
+# Reach of a register clock gate to its farthest register, um, that the
+# final layout keeps to. Gates are moved or copied from 0.8 of it on.
 set gate_reach           300.0
 
 # Cells the tree builder may use; empty leaves the choice to it
