@@ -17,8 +17,8 @@
 # stays with its largest group and moves to its median, and every other
 # group gets a copy of the gate at its median, on the same clock, enable and
 # test enable. The fifth of the reach left over is for legalization and the
-# later repairs. With gates touched only beyond gate_reach, layout C2 left
-# clockgate$_53, placed 299.9 um from a register, at 301 um after
+# later repairs: with gates touched only beyond gate_reach, layout attempt G2
+# left clockgate$_53, placed 299.9 um from a register, at 301 um after
 # legalization.
 
 set block [ord::get_db_block]
