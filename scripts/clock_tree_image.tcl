@@ -66,7 +66,7 @@ set draw {
         select -type Inst -name $name -highlight 0
     }
     select -type Inst -name {clockgate*} -highlight 1
-    select -type Inst -name {*u_read_clock_gate.u_cell} -highlight 2
+    select -type Inst -name {*u_read_clock_gate.u_cell*} -highlight 2
     select -type Inst -name {*u_clock_gate.u_cell} -highlight 3
     save_image -resolution $::image_resolution $::env(IMAGE_LAYOUT)
 }
