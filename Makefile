@@ -41,8 +41,23 @@ equiv-placed: $(BUILD)/pnr/4_place.v
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# The sources' checks in two runs side by side, each in its own folder. A run
+# starts another testbench compile only while it holds fewer cores than its
+# -j, and counts a compile as four, so coverage and mutants (four compiles)
+# need 13 to build at once. SOURCES_CORES sets a run's cores, by default the
+# machine's.
+SOURCES_CORES ?=
+
+.PHONY: signoff-sources-bench signoff-sources-mutants
+
 signoff-sources:
-	signoff run signoff/$(NAME).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(NAME).sources
+	@$(MAKE) --no-print-directory --keep-going -j 2 signoff-sources-bench signoff-sources-mutants
+
+signoff-sources-bench:
+	signoff run signoff/$(NAME).toml --only lock,design,bench $(SOURCES_CORES:%=-j %) --out $(BUILD)/signoff/$(NAME).sources.bench
+
+signoff-sources-mutants:
+	signoff run signoff/$(NAME).toml --only coverage,mutants $(SOURCES_CORES:%=-j %) --out $(BUILD)/signoff/$(NAME).sources.mutants
 
 # The whole run: synthesis, layout and GDS are rebuilt as their inputs
 # require, the command runs with --record, and the own checks follow on the
