@@ -325,3 +325,53 @@ gates' latches open and settles long before they close. The paths that lost hold
 capture clocks, which a smaller spread helps. The gate's own setup and hold are timed as the Liberty model's
 precontrol latch check. The MBIST read path keeps about 1.25 ns even at the smallest lead of R8, and the plan changes
 neither the synchronizers nor their test-mode bypass.
+
+10 Review of the gate copies and scan order of release 2.2
+==========================================================
+
+The gate copies and the scan order after the tree (specification, sections 6.4 and 7.1) were reviewed against the
+requirements, the specification, this table and parts 1 and 2 of the run record ``runs/clock_2_2.rst``, with the tree
+stage's scripts, the chain tracers of the shift check and of the hand-off, the constraints of the three modes and the
+SRAM wrapper. The review worked eight cases through the plan by reading, and read the logs, the hold table, the clock
+report and the shift check of layout G1, the first with the change. It ran no layout, timing, simulation or
+equivalence run. Its findings are listed below with the change that followed and the run that covers each.
+
+====  =========================================================  ==========================================================  ==================================
+No.   Failing case                                               Fix                                                         Covered by
+====  =========================================================  ==========================================================  ==================================
+R11   The plan kept the links across a domain boundary as        Each domain's run keeps its first and last flip-flop, and   the stage's ``scan:`` lines of
+      placed, but the order changed the flip-flops on both       only those between are ordered, so the boundary links stay  layout G3 and of S13; the chain
+      sides of the boundary. In G1 chain 4's boundary link       as placed. The stage names each boundary link with its      class of ``make hold-report``
+      became ``u_ring.shift[10]`` to ``u_ring.command_data[0]``  length                                                      (run K2)
+      and took a hold cell
+R12   The order changed the falling-edge groups (chain 6 went    Section 7.1 states that the nine flip-flops stay close      ``make check-scan`` on the final
+      from 4 groups to 1, so 917 shift cycles instead of 914),   together in few groups. The chain file gives each chain's   netlist (S13 and N9); the chain
+      while section 7.1 said they kept their places and the      groups and shift cycles and states the N - G rule, and the  file of ``make handoff`` (H8)
+      chain file handed to test gave neither the groups nor the  stage prints the groups before and after (chain 6: 4 to 2
+      cycles                                                     in G3)
+R13   Gates were touched only beyond 300 um, so a gate placed    Gates are moved or copied from 240 um on, in groups         ``make clock-breakdown`` on the
+      299.9 um from a register (``clockgate$_53``, layout G2)    within 240 um. The final layout's reach is measured by      release layout (0 gates over 300
+      reached 301 um after legalization, and nothing measured    ``make clock-breakdown``, which names every gate over       um, largest 255 um)
+      the reach on the final layout                              300 um. Placing each copy on a free site before
+                                                                 legalization was not done. In G2 one moved gate
+                                                                 (``clockgate$_446``) ended 1.7 mm from its registers
+                                                                 after the stage's own check of the reach, by a later
+                                                                 step of the stage that was not found; only the final
+                                                                 layout's measurement catches such a move
+R14   The depth-first order looked at the tree's shape and at    Among sibling branches the latest on the estimate comes     ``make hold-report`` (K2): 26
+      distance only, so a step between sibling branches could    first, and distance decides among those within 20 ps        chain-link hold cells, against
+      launch from the earlier one. G1 kept 32 chain-link hold    (``scan_order_window``)                                     32 in G1
+      cells, one on a 214 um link with the capture 0.192 ns
+      late
+R15   The run record's part 1 lacked its tables, sections 5.3,   Filled from run K1 and the release layout; the picture's   this document and the run record
+      6.4 and 10.2 described release 2.1's gates, this table     pattern takes the copies
+      had no entry for the change, and the clock picture missed
+      the copies of the read gates
+====  =========================================================  ==========================================================  ==================================
+
+The review found the other cases in order. A copy takes its gate's clock, enable and test enable nets, so its
+flip-flops shift and capture as under the gate, with ``scan_en`` for a register gate and ``test_mode`` for a wrapper's
+read gate. A copy's enable is timed at the copy as a clock-gating check with the budget of section 6.4, and no copy's
+enable was among the worst endpoints of G1. Sign-off's equivalence check passed on G1 with the copies. It compares the
+netlists with ``scan_en`` at 0, so the chain order is covered by the shift simulation, which traces the chains on the
+final layout, as the chain file handed to test does.

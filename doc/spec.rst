@@ -367,7 +367,9 @@ Each macro stands in a ``sram_512x64`` wrapper that holds the kit cell, the read
 (``sg13g2_slgcp_1``, SCE on ``test_mode``), the tie of A_DLY to 1, and the MBIST data generator and comparator with a
 sticky fail bit. Because the macro's read access is 6.48 ns at the slow corner (datasheet, Timing Characteristics),
 A_DOUT goes straight into the read register with no logic in between. The wrapper holds A_MEN and A_BIST_MEN low for one
-cycle before and one cycle after every change of A_BIST_EN, as the macro's datasheet requires.
+cycle before and one cycle after every change of A_BIST_EN, as the macro's datasheet requires. Where the read
+register's flip-flops stand in groups far apart, the layout gives each group its own copy of the read register's gate,
+on the same enable and test enable (section 6.4).
 
 The clock gates follow the rules below, which hold at the macro's pins. In test mode SCE keeps both clocks running.
 
@@ -456,8 +458,9 @@ Synchronizers, clock gates, clock multiplexers, the clock inverter and reset syn
 6.4 Clock tree
 --------------
 
-This section is the clock tree plan of release 2.1. Its figures come from the layout attempts and the release layout
-of ``runs/clock_2_1.rst`` (parts 3 and 4), and the diagnosis of release 2.0 that led to it is part 1 of that record.
+This section is the clock tree plan of releases 2.1 and 2.2. Its figures come from the layout attempts and the release
+layouts of ``runs/clock_2_1.rst`` (parts 3 and 4) and ``runs/clock_2_2.rst``, and the diagnosis of release 2.0 that led
+to it is part 1 of the first record.
 
 **Sources.** ``clk`` enters by ``u_pad_clk`` on the north edge, centred at x = 1766 um of the 3367 um die, with its
 core-side pin 40 um above the core's north edge. Its pad drives one inverter, the root of the tree. ``tdm_bclk``
@@ -472,17 +475,23 @@ joins the clusters level by level toward the root, with buffers or inverters siz
 that reach no register, are bound to Metal4 and Metal5 (``clock_layers``) and carry the builder's non-default rule
 (wider spacing) on the upper half of the levels (``cts_ndr``). The tree aims at edges of 0.15 ns at the register clock
 pins (``cts_max_slew``), rather than the libraries' 0.08 ns, which takes a third fewer cells and 0.35 ns less insertion
-delay. In the release layout the tree of ``clk`` has 1,651 cells and 20 levels at most, and a register sees 14 to 19
-cells from the pad, 16 or 17 for most. The kit's buffers and inverters of sizes 1 to 16 are all allowed; the trunk's
-upper levels take sizes 8 and 16.
+delay. In release 2.2's layout the tree of ``clk`` has 1,929 cells (1,651 in release 2.1, before the copies' branches)
+and 20 levels at most, and a register sees 13 to 19 cells from the pad, 15 to 17 for most. The kit's buffers and
+inverters of sizes 1 to 16 are all allowed; the trunk's upper levels take sizes 8 and 16.
 
 **Gates.** Each register clock gate (``sg13g2_slgcp_1``, section 10.2) is a sink of the tree and the root of its own
-small tree, which the builder balances against the free registers. In the release layout 500 of the 562 gates drive
-their registers through one tree cell, and 62 through two to six. Placement puts a gate near the logic of its enable.
-A gate that reaches a register over 300 um away (``gate_reach``) is moved to the median place of its registers before
-the tree is built, 72 gates in the release layout. A gate whose registers stand in two groups far apart still reaches
-up to 1,993 um, 37 gates over 300 um. Copying such gates was asked of the builder (``cts_clone_gates``) in layout
-attempt B3, and it made no copies.
+small tree, which the builder balances against the free registers. Placement puts a gate near the logic of its enable,
+and the registers of one gate can stand in groups far apart. Before the tree is built, a gate that reaches a register
+over 240 um away has its registers split into groups, each within 240 um of its median place, by cutting any group
+that reaches further in two with 2-means seeded by its two farthest registers (``flow/gate_copies.tcl``). The gate
+moves to the median of its largest group, and each other group gets a copy of the gate at its median, named
+``<gate>_copy<k>``, on the same clock, enable and test enable nets. The 60 um left below the 300 um limit
+(``gate_reach``) covers the moves of legalization and the later repair. In the release layout 31 gates move and 58
+gates get 82 copies, so 644 register and wrapper read gates stand where the netlist has 562, and no gate reaches a
+register over 255 um.
+
+**Scan order.** Once the tree stands, each scan chain is ordered by it (section 7.1), so that consecutive flip-flops
+share a leaf or stand under near ones and a link's two clocks arrive together.
 
 **SRAM branch.** The macros' clock pins lead the registers by 0.9 ns at the slow corner (section 8). The lead is asked
 of the builder as a latency of -1.0 ns on each macro's ``A_CLK`` and ``A_BIST_CLK``, which share the wrapper gate's
@@ -536,13 +545,26 @@ the nearest leaf's driver, so that no leaf goes past the fanout limit, and runs 
 --------
 
 Seven scan chains run from ``scan_in[6:0]`` to ``scan_out[6:0]`` and hold every flip-flop of all three domains, balanced
-within 5% of each other. The layout swaps the flip-flops for scan flip-flops and stitches the chains by location. Shift runs
-at 25 MHz on ``clk`` with ``test_mode`` = 1 and ``scan_en`` = 1. Every chain starts and ends on a rising-edge flip-flop, so
-``scan_in`` and ``scan_out`` have the whole 40 ns shift period around their 18 ns budgets, and no chain ends on the first
-stage of a synchronizer. The nine falling-edge TDM flip-flops keep their places by location inside a chain, each group of
-them behind a rising-edge flip-flop, from which it takes its bit half a shift cycle later. After every shift cycle such a
-group holds the bit of the rising-edge flip-flop ahead of it, so a chain of N flip-flops with G falling-edge groups loads
-and unloads in N - G shift cycles. In the RTL the scan inputs drive nothing and the scan outputs are tied low.
+within 5% of each other. Shift runs at 25 MHz on ``clk`` with ``test_mode`` = 1 and ``scan_en`` = 1. Every chain starts
+and ends on a rising-edge flip-flop, so ``scan_in`` and ``scan_out`` have the whole 40 ns shift period around their 18 ns
+budgets, and no chain ends on the first stage of a synchronizer. In the RTL the scan inputs drive nothing and the scan
+outputs are tied low.
+
+The layout swaps the flip-flops for scan flip-flops and stitches the chains by location after the first placement, one
+upright slice of the core for each chain, with the clock domains one after another. Once the clock tree stands, each
+chain is ordered again by the tree (``flow/scan_reorder.tcl``). It keeps its flip-flops, its head and tail, the order of
+its domains and the first and last flip-flop of each domain's run, so the links across a domain boundary stay as
+placed. Between them the flip-flops follow the tree depth first: those under one leaf, then the leaves under one
+buffer, and so on up. Among sibling branches the latest on the estimate comes first, and among those within 20 ps of it
+(``scan_order_window``) the nearest, so a step between branches launches from the later one. Release 2.1's chains,
+stitched by place alone, needed 1,204 hold cells on their links. Release 2.2's need 26 (``runs/clock_2_2.rst``).
+
+The nine falling-edge TDM flip-flops stand below one clock inverter, all in chain 6, so the order by the tree keeps
+them close together, in two groups in release 2.2 (four before). Each group stands behind a rising-edge flip-flop,
+from which it takes its bit half a shift cycle later. After every shift
+cycle such a group holds the bit of the rising-edge flip-flop ahead of it, so a chain of N flip-flops with G
+falling-edge groups loads and unloads in N - G shift cycles. The chain file handed to test gives each chain's groups
+and cycles, traced on the final layout.
 
 Release 1.2 took its two new flip-flops (the copies of ``hold_residual`` in the BMU and the estimator, change C4) from
 the spare groups, whose flip-flops have no scan input, so they stood outside the chains. From release 2.0 on they are
@@ -789,7 +811,8 @@ latch-based cell with a test enable (``sg13g2_slgcp_1``), and removes the multip
 takes three to six flip-flops, so a set of more bits takes several gates on one enable. The clock tree builder still
 puts tree cells below each gate, which stop with the gate: in release 2.0 two to five levels (two below 515 of the 548
 gates in layout run A1), and in release 2.1, whose tree aims at slower edges, one cell below 500 of the 562 register
-and wrapper read gates (section 6.4). The function is unchanged. The table gives the gated bits by unit
+and wrapper read gates (section 6.4). Release 2.2 copies the gates whose flip-flops stand in groups far apart, 644
+gates in all, 481 of them with two tree cells below. The function is unchanged. The table gives the gated bits by unit
 (synthesis of layout run A1, ``runs/power_2_0.rst``).
 
 =========================  ==========  ===========  =============================================================
