@@ -16,7 +16,7 @@ scan_order,2026-12-21,4b87490,place,0.645,0.000,,2.3% of die,,,,scan chains with
 handoff_h1,2026-12-21,5c5d0f6,handoff,-0.887,,-0.089,,,,,timing model sessions on sign-off's parasitics; see handoff_first.rst
 layout_ac1,2026-12-21,cbfcd3e,finish,0.076,0.000,0.133,3.5% of die,0,,,antenna repair held back (PNR_ANTENNA_REPAIR=0); ECO closure took 229 and 3 violating nets to 0 with 196 diodes and 52 jumps; flow's own timing; see antenna_closure.rst
 layout_ac2,2026-12-21,5ccfb04,finish,,,,3.5% of die,0,,,default antenna setting; the ECO closure read 0 violations in both rounds; see antenna_closure.rst
-layout_ac3,2026-12-21,b903d87,eco,,,,,15,,,antenna repair held back on the merged flow; first ECO round took 331 violating nets to 2 with 301 diodes and 48 jumps, leaving 15 routing rule violations; stopped in the second round; see antenna_closure.rst
+layout_ac3,2026-12-21,b903d87,eco,,,,,15,,,"antenna repair held back on the merged flow; first ECO round took 331 violating nets to 2 with 301 diodes and 48 jumps, leaving 15 routing rule violations; stopped in the second round; see antenna_closure.rst"
 final_n1,2026-12-21,ef474dd,gates,,,,,,,,timed mbist and mbist_fault with slow-corner SDF; scan shift and reset outputs on the final netlist of a layout snapshot; see final_netlist_tests.rst
 closure_a2,2026-12-21,5878eb5,finish,-0.553,-2.099,0.137,22399 tracks,0,,,nine scenes and corner parasitics; sign-off read the same slack; see layout_closure.rst
 closure_l5,2026-12-21,40f7042,finish,-0.156,,0.080,as L4,0,,,registered register-bank response; best of three ECO rounds; sign-off recovery -0.152 and 7 slew pins; see layout_closure.rst
@@ -28,23 +28,23 @@ signoff_s3,2026-12-21,d03e90e,signoff,0.042,0.000,0.102,,0,,,whole sign-off on t
 signoff_s4,2026-12-21,1f46faf,signoff,0.053,0.000,0.102,,0,32001,792325,whole sign-off with the limits round; SIGNOFF PASS with 29 checks; see signoff_second.rst
 plan11_p4,2026-12-22,d122005,finish,0.165,0.000,0.071,2108 tracks,0,,,row plan 1.1 with the groups' sites kept in three-row strips; detailed route +0.322 ns against +0.641 ns on global routes; see floorplan_1_1.rst
 plan11_p6,2026-12-22,d122005+,route,0.231,,,8939 tracks,0,,,P4 with whole strips kept free of logic; setup after detailed routing; see floorplan_1_1.rst
-plan11_p7,2026-12-22,d70623a+,route,-1.686,,0.309,10375 tracks,,,,north and south strips kept free, hold margin 0.12 ns from the tree on; stopped at global route; see floorplan_1_1.rst
+plan11_p7,2026-12-22,d70623a+,route,-1.686,,0.309,10375 tracks,,,,"north and south strips kept free, hold margin 0.12 ns from the tree on; stopped at global route; see floorplan_1_1.rst"
 plan11_p9a,2026-12-22,6f7fa66,finish,0.518,0.000,0.154,1922 tracks,0,,,row 3's open column no gap and ECO taps taken back if worse; detailed route +0.540 ns against +0.537 ns; run on the flow of 6f7fa66 before its removal of unloaded cells was reordered (S5 on 6108487 gave the same DEF); see floorplan_1_1.rst
 signoff_s5,2026-12-22,6108487,signoff,0.519,0.000,0.154,,10,32001,785588,whole sign-off of row plan 1.1; SIGNOFF FAIL on the Metal5 density rule alone; see signoff_third.rst
 signoff_s6,2026-12-22,deab49a,signoff,0.519,0.000,0.154,,0,32001,785588,whole sign-off of release 1.1 with Metal5 fill over the SRAMs; SIGNOFF PASS with 29 checks; see signoff_third.rst
 bench_b1,2026-12-22,15e9ee8,bench,,,,,,,,main bench 37.7 to 35.3 ms simulated; sign-off bench check 49 s to 40 s at a lighter load; coverage and mutants unchanged; see bench_time.rst
-eco_e1,2026-12-22,e2a4e0c+,signoff,0.519,,0.154,,0,,,release 1.2 ECO layout; whole sign-off 27 passed, frozen and power/ir stopped on configuration errors; see eco_1_2.rst
-eco_e2,2026-12-22,e066f63+,signoff,,,,,,,,sources, gatesim, power, ir and frozen of the ECO configuration with the test diff; all nine pass; see eco_1_2.rst
+eco_e1,2026-12-22,e2a4e0c+,signoff,0.519,,0.154,,0,,,"release 1.2 ECO layout; whole sign-off 27 passed, frozen and power/ir stopped on configuration errors; see eco_1_2.rst"
+eco_e2,2026-12-22,e066f63+,signoff,,,,,,,,"sources, gatesim, power, ir and frozen of the ECO configuration with the test diff; all nine pass; see eco_1_2.rst"
 signoff_s7,2026-12-22,0e64fe1,signoff,0.519,0.000,0.154,,0,32032,785588,whole sign-off of release 1.2 from a clean checkout; SIGNOFF PASS with 30 checks; see eco_1_2.rst
 signoff_s8,2026-12-22,865b90e,signoff,0.519,0.000,0.154,,0,32032,785588,release run of release 1.2 with metal-only goals; SIGNOFF PASS with 30 checks; N6 and H5 pass; see release_1.2.rst
 power_p0,2026-12-22,865b90e,signoff,,,,,,,,release 1.2's layout rebuilt (final DEF 18de01bf as S8) and its power check alone: 39.073 mW; broken down by unit in power_2_0.rst
 faults_f1,2026-12-22,cb02426+,signoff,,,,,,,,the three C4 faults of tests/faults; each caught by the main bench; see power_2_0.rst
 layout_a1,2026-12-22,396ec1b,final,0.245,0.000,0.148,2669,0,29140,,register clock gates by synthesis (548 gates); power 23.73 mW; run Q1 (slack electrical clocks sdc structure crossings equiv rtl placement routing) passes; see power_2_0.rst
 signoff_s9,2026-12-22,a0f8719,signoff,,,,3062,1,27428,,release layout; SIGNOFF FAIL on sdc (no scan_en budget in the configuration) and drc (Metal2 density 24.75% in one window); power 23.80 mW; see power_2_0.rst
-ci_c2,2026-12-22,a0f8719,ci,,,,,,,,.ci/run: 7 passed, 2 failed (reset outputs: C4 assertion before the first reset; early sign-off: scan_en budget)
+ci_c2,2026-12-22,a0f8719,ci,,,,,,,,".ci/run: 7 passed, 2 failed (reset outputs: C4 assertion before the first reset; early sign-off: scan_en budget)"
 signoff_s10,2026-12-22,3e82780,signoff,,,,3062,,27428,,same layout as S9 (final DEF d49874bd); rtl stopped on $isunknown in the RTL reader; stopped by hand
-ci_c3,2026-12-22,f67f188,ci,,,,,,,,.ci/run with an empty HOME: 9 passed, 0 failed, 2553 s beside S11
-handoff_h6,2026-12-22,f67f188,handoff,,,,,,,,make handoff on S11's build: every view written and checked, 302 s
+ci_c3,2026-12-22,f67f188,ci,,,,,,,,".ci/run with an empty HOME: 9 passed, 0 failed, 2553 s beside S11"
+handoff_h6,2026-12-22,f67f188,handoff,,,,,,,,"make handoff on S11's build: every view written and checked, 302 s"
 signoff_s11,2026-12-22,f67f188,signoff,0.027,0.000,0.149,3062,0,27428,773970,release run of release 2.0 from a clean checkout; SIGNOFF PASS with 30 checks; power 23.80 mW; own checks pass; 134 min at a load of 10 to 20; see release_2.0.rst
 checks_n7,2026-12-22,a0f8719,checks-final,,,,,,,,make checks-final on S9's build (final DEF d49874bd as S11): timed MBIST 3270 s and mbist_fault pass; scan shift and reset outputs pass
 route_loss_d1,2026-12-23,f67f188,route-loss,0.481,,0.079,3062,,,,make route-loss LOSS_RC=setRC.tcl on S11's build: worst setup +0.481 ns global and -0.309 ns detailed; 20 worst setup endpoints lost 1.162 ns on average (data +0.921 ns); see clock_2_1.rst part 1
@@ -64,4 +64,19 @@ signoff_s12,2026-12-23,d74d9fc,signoff,0.624,0.000,0.153,2667,0,27428,764245,rel
 clock_report_r1,2026-12-23,d74d9fc,clock-report,,,,,,,,make clock-report on S12's build: spread 0.960 ns in func and 1.001 ns in shift at the slow corner; the shift limit of review finding R4 fails by 1 ps
 handoff_h7,2026-12-23,d74d9fc,handoff,,,,,,,,make handoff on S12's build beside S12: every view written and checked
 checks_n8,2026-12-23,d74d9fc,checks-final,,,,,,,,make checks-final on S12's build: timed MBIST 2329 s and mbist_fault 1106 s pass; scan shift and reset outputs pass
-ci_c4,2026-12-23,df2e18f,ci,,,,,,,,.ci/run with an empty HOME: 9 passed, 0 failed, 2110 s
+ci_c4,2026-12-23,df2e18f,ci,,,,,,,,".ci/run with an empty HOME: 9 passed, 0 failed, 2110 s"
+hold_report_k1,2026-12-23,e27cb3b,hold-report,,,,,,,,"make hold-report on S12's build (release 2.1, d74d9fc): 1965 hold cells; 1204 chain links; 419 functional; 257 SRAM pins; 66 ports; 13 synchronizer inputs; 6 gate enables; see clock_2_2.rst part 1"
+layout_g1_22,2026-12-23,c7a1fd7,layout,0.769,0.000,0.147,2093,0,,,gates copied in groups within 270 um from 300 um on; chains ordered by the tree; spread 0.595 ns; 521 hold cells; 2 gates over 300 um; flow's timer
+layout_g2_22,2026-12-23,c7a1fd7,layout,0.614,0.000,0.154,3540,0,,,G1 with groups within 240 um; spread 0.739 ns; 917 hold cells; 2 gates over 300 um (one moved 1994 um away in the tree stage); flow's timer
+layout_g3_22,2026-12-23,b206df5,layout,0.503,0.000,0.155,2788,0,,,gates touched from 240 um; run end flops kept; latest sibling first; spread 0.663 ns; 543 hold cells; no gate over 300 um; final DEF c6ded1a5 as S13
+layout_g4_22,2026-12-23,b206df5,route,-3.450,,0.089,2460,,,,G3 with the nearest sibling first; the tree stage's setup repair lost 4.5 ns in one logic-rebuilding step; stopped at the global route's setup limit
+hold_report_k2,2026-12-23,b206df5,hold-report,,,,,,,,make hold-report on G3's build (final DEF as S13): 543 hold cells; 26 chain links; 222 functional; 238 SRAM pins; 55 ports; 2 synchronizer inputs
+ci_ci5,2026-12-23,8f3f072,ci,,,,,,,,".ci/run with an empty HOME on a clean clone: 10 passed, 0 failed, 1210 s at a load average of 7 to 18 beside other layout jobs"
+layout_g5_22,2026-12-23,a13c9fd,layout,0.696,0.000,0.153,2172,0,,,G3 with the tree builder held to buffers; 789 hold cells; no gate over 300 um; spread and power not measured; flow's timer
+power_g1_g2,2026-12-23,a13c9fd,power,,,,,,,,signoff run --only power on the builds of G1 and G2: 26.41 mW and 26.27 mW
+signoff_s13,2026-12-23,a13c9fd,signoff,0.502,0.000,0.155,2788,0,27428,752671,release run of release 2.2 from a clean checkout; SIGNOFF PASS with 30 checks; power 26.21 mW (24.5 mW target missed; goal 33.2 mW met); own checks pass; about 101 min; final DEF c6ded1a5 as G3; see release_2.2.rst
+handoff_h8,2026-12-23,a13c9fd,handoff,,,,,,,,make handoff on S13's build beside S13: every view written and checked; chain file with groups and shift cycles
+checks_n9,2026-12-23,a13c9fd,checks-final,,,,,,,,make checks-final on S13's build: timed MBIST 2655 s passes; mbist_fault fails on the bench probe count (read gate copies); scan shift and reset outputs pass
+gates_n10,2026-12-23,73810f8,gates-run,,,,,,,,make gates-run TEST=mbist_fault on S13's build with the fixed read gate probe: pass in 893 s with the slow-corner SDF
+clock_report_r2,2026-12-23,b206df5,clock-report,,,,,,,,make clock-report and clock-breakdown on G3's build (final DEF as S13): spread 0.663 ns in func and shift at the slow corner; no gate over 300 um (largest 255 um)
+route_loss_r2,2026-12-23,b206df5,route-loss,0.334,,0.086,2788,,,,make route-loss on G3's build: worst setup +0.334 ns global and +0.503 ns detailed; 2 of 20 worst setup endpoints moved by over 0.15 ns (largest 0.191 ns)
