@@ -44,7 +44,7 @@ N7, ``make checks-final``                  pass                               ti
 Two earlier whole runs built the same layout. S9 (commit a0f8719) failed ``sdc``, for want of ``scan_en``'s budget
 in the configuration, and ``drc``, on one Metal2 density window of 24.75%; S10 (commit 3e82780) stopped in ``rtl`` on
 an assertion that sign-off's RTL reader did not take. Both were fixed before S11 (``runs/power_2_0.rst``, section 3).
-CI run C3, ``.ci/run`` on a clean checkout of commit f67f188 with an empty ``HOME``, passed 9 of 9 steps in 43
+CI run CI-3, ``.ci/run`` on a clean checkout of commit f67f188 with an empty ``HOME``, passed 9 of 9 steps in 43
 minutes beside S11's layout. The release run (``signoff run --release``) was not made: at a release the mutant
 check counts the main bench alone, which stays below the bar of 26 of 30.
 

@@ -46,7 +46,7 @@ N8, ``make checks-final``                  pass                               ti
 =========================================  =================================  ==========================================
 
 S12 took about 105 minutes from the clean checkout to the end of its own checks, layout included, beside N8 and H7.
-CI run C4, ``.ci/run`` on a clean checkout of commit df2e18f (this release's records on the release commit) with an
+CI run CI-4, ``.ci/run`` on a clean checkout of commit df2e18f (this release's records on the release commit) with an
 empty ``HOME``, passed 9 of 9 steps in 35 minutes. The release run (``signoff run
 --release``) was not made: at a release the mutant check counts the main bench alone, which stays at 22 of 30, below
 the bar of 26.
