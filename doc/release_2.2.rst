@@ -133,7 +133,8 @@ The chain file gives each chain's falling-edge groups and shift cycles, and chai
   leaves, 3.07 mW of S13's power) where release 2.1 had size 2 (305 leaves, 1.76 mW), and the buffers above them
   drive those larger inputs. The chain order does not touch the clock, and the trunk's wire is unchanged (137.5 against
   138.5 mm). Layout attempts G1 and G2 measured 26.41 and 26.27 mW. G5, with the builder held to buffers, took sizes
-  2 to 8 for most of those leaves, and its power was not measured before the release.
+  2 to 8 for most of those leaves and measured 25.18 mW after the release run, the best figure and still over the
+  target.
 
 - Detailed routing still departs from the global route at single endpoints, less than in release 2.1: 2 of the 20
   worst setup endpoints moved by over 0.15 ns (largest 0.191 ns, against 7 and 0.872 ns), and the worst setup slack

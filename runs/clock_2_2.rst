@@ -140,8 +140,9 @@ as a small gain.
 G5 came after S13 had measured the release layout's power (part 4) and was run to test a cause that the breakdown
 suggested, the inverters of the gated branches. Held to buffers, the builder took sizes 2 to 8 for the free flip-flops'
 leaves (106 of size 2, 85 of size 4, 167 of size 8, 9 of size 16), setup rose to +0.696 ns and the hold cells to 789.
-Its spread and power were not measured before the release, and G2, built of buffers too, had measured 26.27 mW, so
-the inverters are not the cause.
+Its power, measured by ``signoff run --only power`` on its build after S13 had ended, is 25.18 mW, 1.03 mW below
+the release layout's and still over 24.5 mW. Its spread was not measured. G2, built of buffers too, had measured
+26.27 mW, so the inverters are not the whole cause: G5's smaller leaves on the free flip-flops are.
 
 4 Release 2.2
 =============

@@ -72,7 +72,7 @@ layout_g3_22,2026-12-23,b206df5,layout,0.503,0.000,0.155,2788,0,,,gates touched 
 layout_g4_22,2026-12-23,b206df5,route,-3.450,,0.089,2460,,,,G3 with the nearest sibling first; the tree stage's setup repair lost 4.5 ns in one logic-rebuilding step; stopped at the global route's setup limit
 hold_report_k2,2026-12-23,b206df5,hold-report,,,,,,,,make hold-report on G3's build (final DEF as S13): 543 hold cells; 26 chain links; 222 functional; 238 SRAM pins; 55 ports; 2 synchronizer inputs
 ci_ci5,2026-12-23,8f3f072,ci,,,,,,,,".ci/run with an empty HOME on a clean clone: 10 passed, 0 failed, 1210 s at a load average of 7 to 18 beside other layout jobs"
-layout_g5_22,2026-12-23,a13c9fd,layout,0.696,0.000,0.153,2172,0,,,G3 with the tree builder held to buffers; 789 hold cells; no gate over 300 um; spread and power not measured; flow's timer
+layout_g5_22,2026-12-23,a13c9fd,layout,0.696,0.000,0.153,2172,0,,,G3 with the tree builder held to buffers; 789 hold cells; no gate over 300 um; power 25.18 mW (signoff --only power); spread not measured; flow's timer
 power_g1_g2,2026-12-23,a13c9fd,power,,,,,,,,signoff run --only power on the builds of G1 and G2: 26.41 mW and 26.27 mW
 signoff_s13,2026-12-23,a13c9fd,signoff,0.502,0.000,0.155,2788,0,27428,752671,release run of release 2.2 from a clean checkout; SIGNOFF PASS with 30 checks; power 26.21 mW (24.5 mW target missed; goal 33.2 mW met); own checks pass; about 101 min; final DEF c6ded1a5 as G3; see release_2.2.rst
 handoff_h8,2026-12-23,a13c9fd,handoff,,,,,,,,make handoff on S13's build beside S13: every view written and checked; chain file with groups and shift cycles

@@ -93,6 +93,8 @@ Open:
 - Power at the workload is 26.21 mW, over the 24.5 mW that release 2.1 set (23.99 mW there), though within the goal
   of 33.2 mW. The clock group rose by 2.09 mW: the tree builder now drives the free flip-flops from leaves of sizes 8
   and 16 where release 2.1 had size 2 (`runs/clock_2_2.rst`, part 4). Attempts G1 and G2 measured 26.41 and 26.27 mW.
+  Attempt G5, with the tree builder held to buffers, took smaller leaves and measured 25.18 mW, the best figure, still
+  over 24.5 mW; it was measured after the release run and is not the release layout.
 - CI took 1,210 s in CI run CI-5, 10 s over 20 minutes, at a load average of 7 to 18. The coverage and mutant run sets
   it, with four testbench compiles of 12 to 15.5 minutes each on one core.
 - Detailed routing still departs from the global route at single endpoints, less than in release 2.1: 2 of the 20
