@@ -140,8 +140,9 @@ The chain file gives each chain's falling-edge groups and shift cycles, and chai
   worst setup endpoints moved by over 0.15 ns (largest 0.191 ns, against 7 and 0.872 ns), and the worst setup slack
   moved by +0.169 ns (``make route-loss`` on G3's build). The estimate still puts the clocks of the SRAM read paths
   0.25 to 0.44 ns later than the extraction.
-- CI took 1,210 s in CI run CI-5, 10 s over its aim of 20 minutes, at a load average of 7 to 18. The coverage and
-  mutant run sets the time: its four testbench compiles each take 12 to 15.5 minutes on one core.
+- CI sits at the edge of its 20 minutes: 1,167 s in CI run CI-6 (commit 9b07b28) and 1,210 s in CI-5, at the load of
+  other runs beside it. The coverage and mutant run sets the time: its four testbench compiles each take 12 to 15.5
+  minutes on one core.
 - The SRAM pins are now the largest class of hold cells (238). At the fast corner the macros' input hold of 0.38 to
   0.39 ns exceeds the clock lead there plus a register's clock-to-output.
 - A gate moved to its registers in layout attempt G2 ended 1.7 mm from them after the tree stage's own reach check, by

@@ -292,7 +292,7 @@ Power at the workload                   at most 24.5 mW, and    26.21 mW (S13)  
                                         the goal of 33.2 mW
 Global-route overflow                   recorded against        2,788 tracks (release 2.1: 2,667)           recorded
                                         release 2.1's 2,667
-CI                                      within 20 minutes       1,210 s (CI run CI-5), 10 s over            missed
+CI                                      within 20 minutes       1,167 s (CI-6); 1,210 s in CI-5             met in CI-6
 ======================================  ======================  ==========================================  ==========
 
 The chains are checked on the final netlist by ``make check-scan`` in S13 and in N9, and their file handed to test

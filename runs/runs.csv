@@ -80,3 +80,4 @@ checks_n9,2026-12-23,a13c9fd,checks-final,,,,,,,,make checks-final on S13's buil
 gates_n10,2026-12-23,73810f8,gates-run,,,,,,,,make gates-run TEST=mbist_fault on S13's build with the fixed read gate probe: pass in 893 s with the slow-corner SDF
 clock_report_r2,2026-12-23,b206df5,clock-report,,,,,,,,make clock-report and clock-breakdown on G3's build (final DEF as S13): spread 0.663 ns in func and shift at the slow corner; no gate over 300 um (largest 255 um)
 route_loss_r2,2026-12-23,b206df5,route-loss,0.334,,0.086,2788,,,,make route-loss on G3's build: worst setup +0.334 ns global and +0.503 ns detailed; 2 of 20 worst setup endpoints moved by over 0.15 ns (largest 0.191 ns)
+ci_ci6,2026-12-23,9b07b28,ci,,,,,,,,.ci/run with an empty HOME on a clean clone: 10 passed; 0 failed; 1167 s beside a power run

@@ -70,7 +70,7 @@ measured figure and the run that gave it, and, below the line, the targets of re
 | Hold, every mode, fast corner | at least +0.10 ns | +0.155 ns | S13 |
 | Global-route overflow | recorded against release 2.1's 2,667 tracks | 2,788 tracks | S13's layout |
 | Detailed route against global route, before the ECO | within 0.15 ns on the worst endpoints | worst setup +0.334 to +0.503 ns; 2 of the 20 worst setup endpoints moved by over 0.15 ns (largest 0.191 ns), missed | `make route-loss` on G3's build |
-| CI | within 20 minutes | 1,210 s, missed by 10 s | CI run CI-5 |
+| CI | within 20 minutes | 1,167 s (CI-6, met); 1,210 s in CI-5, 10 s over | CI runs CI-6 and CI-5 |
 
 ## State
 
@@ -95,8 +95,8 @@ Open:
   and 16 where release 2.1 had size 2 (`runs/clock_2_2.rst`, part 4). Attempts G1 and G2 measured 26.41 and 26.27 mW.
   Attempt G5, with the tree builder held to buffers, took smaller leaves and measured 25.18 mW, the best figure, still
   over 24.5 mW; it was measured after the release run and is not the release layout.
-- CI took 1,210 s in CI run CI-5, 10 s over 20 minutes, at a load average of 7 to 18. The coverage and mutant run sets
-  it, with four testbench compiles of 12 to 15.5 minutes each on one core.
+- CI sits at the edge of its 20 minutes: 1,167 s in CI run CI-6 and 1,210 s in CI-5, at the load of other runs beside
+  it. The coverage and mutant run sets it, with four testbench compiles of 12 to 15.5 minutes each on one core.
 - Detailed routing still departs from the global route at single endpoints, less than in release 2.1: 2 of the 20
   worst setup endpoints moved by over 0.15 ns, the largest by 0.191 ns, on SRAM read paths whose clocks the estimate
   puts 0.25 to 0.44 ns late.
@@ -124,8 +124,9 @@ It runs three lanes side by side: sign-off on the sources in two runs (`lock`, `
 tests, synthesis, the layout through global placement, the floorplan and scan target check, the scan shift and
 reset-output simulations, equivalence of the placed netlist with the RTL and early sign-off of the placed design. Each
 step keeps its log in `build/ci/`, and the script closes with each step's verdict and time and fails if any step
-failed. On a clean clone of commit 8f3f072 with an empty `HOME` it passed all ten steps in 1,210 s (CI run CI-5, at a
-load average of 7 to 18 beside layout runs), against 2,110 s when the steps ran one after another (CI run CI-4). CI
+failed. On a clean clone of commit 9b07b28 (release 2.2's records) with an empty `HOME` it passed all ten steps in
+1,167 s (CI run CI-6), and on commit 8f3f072 in 1,210 s (CI run CI-5, at a load average of 7 to 18 beside layout
+runs), against 2,110 s when the steps ran one after another (CI run CI-4). CI
 runs are named CI-n, apart from the specification's changes C1 to C5.
 
 Other targets: `make synth`, `make place`, `make layout` (to the filled, seal-ringed GDS), `make handoff` (GDS, LEF,
