@@ -96,13 +96,16 @@ set tdm_outputs [get_ports tdm_tx*]
 if {$sdc_mode ne "shift"} {
     # The far end drives the highways on the rising edge of tdm_bclk and the
     # chip samples them on the falling edge, so the input delay counts from
-    # the rising edge and leaves half a bit period. tdm_tx changes on the
-    # rising edge.
+    # the rising edge and leaves half a bit period.
     set tdm_clock [list -clock tdm_bclk]
     set_input_delay  {*}$tdm_clock -max 200.0 $tdm_inputs
     set_input_delay  {*}$tdm_clock -min 0.0   $tdm_inputs
-    set_output_delay {*}$tdm_clock -max 220.0 $tdm_outputs
-    set_output_delay {*}$tdm_clock -min 0.0   $tdm_outputs
+    # tdm_tx changes on the rising edge and the far end samples it on the
+    # falling edge in the middle of the bit, so its output delay counts back
+    # from that falling edge: 244.14 - 220 ns is left from the rising edge
+    # at the pin to tdm_tx at its pin.
+    set_output_delay {*}$tdm_clock -clock_fall -max 220.0 $tdm_outputs
+    set_output_delay {*}$tdm_clock -clock_fall -min 0.0   $tdm_outputs
 } else {
     # In test mode the highway pins have no budget of their own. The tester
     # holds them around the clk edges, and one shift period bounds them.
