@@ -119,8 +119,8 @@ After the release the sequence below brings the chip into traffic.
 
 #. The ring accepts shifting from the third rising edge of ``ring_clk``.
 #. Until the first frame pulse that the TDM side samples, ``tdm_tx`` stays high and nothing enters the ingress FIFO.
-#. With the highways stopped, the host writes ``IDLE_BYTE`` and each call's level mask and configuration
-   (``MEM_WRITE`` to M1, broadcast or per call).
+#. With the highways stopped, the host writes ``IDLE_BYTE`` and each call's level mask, configuration and idle byte
+   (M1 words 0 to 3, ``MEM_WRITE`` broadcast or per call).
 #. The host enables calls by 0-to-1 writes of ``CALL_ENABLE``, which clear each call's words in the memories.
 #. From the frame after a call's clear, its timeslot carries the call's idle byte and then its decoded bytes, as
    section 2 of the PCMRX Interface gives.
@@ -204,7 +204,7 @@ The MBIST controller tests all fourteen SRAMs at 120 MHz with March C- and two b
 belongs to the command loaded one load earlier (section 3 of the PCMRX Interface).
 
 #. Check that every call is disabled (``CALL_ENABLE``, 0x010 to 0x013, all 0, as after ``rst_n``) and that
-   ``core_srst`` is clear.
+   ``core_srst`` is clear. The highways may run during MBIST; every timeslot then carries ``IDLE_BYTE``.
 #. Write 1 to ``MBIST_CONTROL`` (0x020). The response status is ``OK``. It is ``BAD`` while a call is enabled and
    ``IN_RESET`` while ``core_srst`` is set, and the test does not start.
 #. Read ``MBIST_STATUS`` (0x021) until bit 0 (done) is 1. Bit 1 (running) is 1 while the test runs. The run takes
@@ -223,9 +223,9 @@ Register            Expected   On a fault
 ``ALARM_CAUSE``     bit 3 0    bit 3 set, and ``alarm`` high unless bit 3 of ``ALARM_MASK`` masks it
 ==================  =========  ============================================================================
 
-The testbench run ``test=mbist`` read these values, with 71,373 cycles from the start command to done, on the RTL
-and on the synthesized and final netlists in sign-off run S6. The memories then hold the last March background, and
-enabling a call clears its words, so traffic can follow without a reset.
+The testbench run ``test=mbist`` read these values on the RTL and on the synthesized and final netlists in sign-off run
+S6. The memories then hold the last March background, and enabling a call clears its words, so traffic can follow
+without a reset.
 
 8 Power
 =======

@@ -44,17 +44,21 @@ falling edge in its middle. Bit period ``8t + k`` carries bit ``7 - k`` (most si
 
 The TDM side counts bit periods from the last sampled frame pulse and runs free between pulses. After ``rst_n`` or
 ``tdm_srst`` it writes nothing into the ingress FIFO until it has sampled a frame pulse, and drives ``tdm_tx`` high until
-the end of the timeslot in which it sampled that pulse (timeslot 0 of frame 0 is therefore all ones). After
-the eighth bit of a timeslot it writes the four received and four echo octets, the timeslot number and a frame-start flag
-(timeslot 0) into the ingress FIFO. If the FIFO is full the word is dropped and the ingress-overflow cause is set.
+the end of the timeslot in which it sampled that pulse (timeslot 0 of frame 0 is therefore all ones). At the rising
+edge that ends the bit period after the eighth bit of a timeslot, it writes the four received and four echo octets, the
+timeslot number and a frame-start flag (timeslot 0) into the ingress FIFO. If the FIFO is full the word is dropped and
+the ingress-overflow cause is set.
 
 At the start of each timeslot ``s`` the TDM side looks at the head word of the egress FIFO. A word tagged ``s`` is taken and
 its four bytes go out in timeslot ``s``. A word tagged one to seven timeslots ahead of ``s`` stays in the FIFO for its own
-timeslot, which is normal after every start. A word with any other tag is stale and is dropped, one a bit period, so the
-stream realigns within a timeslot. Unless a word tagged ``s`` was taken, the timeslot carries ``IDLE_BYTE`` on every
-highway. If the FIFO is empty or its head is stale at the start of a timeslot, the egress-underrun cause is set once
-armed. Underrun is armed by the first word that enters the egress FIFO after a reset that clears it (``rst_n``,
-``core_srst`` or ``tdm_srst``).
+timeslot, which is normal after every start. A word with any other tag is stale and is dropped, one a bit period.
+Unless a word tagged ``s`` was taken, the timeslot carries ``IDLE_BYTE`` on every highway. If the FIFO is empty or its
+head is stale at the start of a timeslot, the egress-underrun cause is set once armed. Overflow and underrun are armed
+by the first word that passes their FIFO after a reset that clears it (``rst_n``, ``core_srst`` or ``tdm_srst``).
+
+After a frame pulse that moves the timeslot count, words that look one to seven timeslots ahead wait for their tags and
+the FIFO can fill, so for up to 12 timeslots a timeslot can carry ``IDLE_BYTE`` or an earlier byte of its call, without
+an underrun. The stream then follows the new count.
 
 The output byte of a call in frame ``f + 1`` is chosen from the state that the call's symbol of frame ``f`` left, as
 section 3.6 of the specification gives. After the bench's start sequence (calls enabled with the highways stopped,
@@ -134,7 +138,10 @@ scheduler is idle, and ends with ``TIMEOUT`` after 1,024 cycles without one. A r
 117 cycles and an idle scheduler grants at once, so ``TIMEOUT`` cannot occur while the scheduler works as specified. The
 limit guards the ring against a scheduler fault. A host write and a unit's access never meet
 on one word in one cycle, because the host owns its cycles alone; the order between a host write to a call's
-configuration and that call's next symbol is free, and the symbol sees either the old or the new word.
+configuration and that call's next symbol is free. The BMU and the packer read the word in their own slots, and each
+sees either the old or the new word. The command reaches the ``clk`` domain from the first rising ``ring_clk`` edge
+after its load, so ``ring_clk`` must keep running for it to act. The first load after ``rst_n`` returns
+0x5A00000000000000 (status ``OK``, address and data 0).
 
 4 Registers
 ===========
@@ -149,7 +156,9 @@ Address    Name                Access  Reset         Fields
 0x002      ``ALARM_CAUSE``     R/W1C   0             0 ingress overflow, 1 egress underrun, 2 slot overrun, 3 MBIST fail
 0x003      ``ALARM_MASK``      RW      0             bits as ``ALARM_CAUSE``, 1 masks the cause
 0x004      ``IDLE_BYTE``       RW      0xFF          7:0 byte for disabled calls and empty timeslots
-0x005      ``STATUS``          R       0             0 scheduler running, 1 MBIST running, 2 ``core_srst`` set
+0x005      ``STATUS``          R       0             0 a slot is in progress (0 between timeslots while the next
+                                                     word is awaited, and while the highways are stopped), 1 MBIST
+                                                     running, 2 ``core_srst`` set
 0x006      ``SLOT_MAX``        R/W     0             6:0 largest busy count of any unit in a slot; any write clears
                                                      it and the unit maxima
 0x007      ``SLOT_UNITS``      R       0             6:0 estimator, 14:8 BMU, 22:16 ACS, 30:24 traceback maxima
@@ -157,7 +166,7 @@ Address    Name                Access  Reset         Fields
 0x009      ``FRAME_COUNT``     R       0             15:0 frames started by the scheduler
 0x010-013  ``CALL_ENABLE``     RW      0             call ``32r + b`` at address ``0x010 + r``, bit ``b``
 0x014-017  ``CALL_ACTIVE``     R       0             calls whose words have been cleared since they were enabled
-0x020      ``MBIST_CONTROL``   W       0             0 start (write 1)
+0x020      ``MBIST_CONTROL``   W       0             0 start (write 1), ignored while MBIST runs; reads 0
 0x021      ``MBIST_STATUS``    R       0             0 done, 1 running, 2 any macro failed
 0x022      ``MBIST_FAIL``      R       0             13:0 fail bit of T0 T1 T2 T3 H0 H1 S0 S1 S2 S3 S4 S5 M0 M1
 0x030      ``MEM_DATA_LO``     RW      0             bits 31:0 of the memory word
@@ -178,7 +187,8 @@ The host reaches two macros through ``MEM_WRITE`` and ``MEM_READ``. The address 
 =============  ================================================================================================
 Address bits   Meaning
 =============  ================================================================================================
-11:10          0 M1, 1 H1 (read only), 2 M1 broadcast (write only: the word ``address[1:0]`` of all 128 calls)
+11:10          0 M1, 1 H1 (read only), 2 M1 broadcast (write only: the word ``address[1:0]`` of all 128 calls;
+               bits 8:2 are ignored)
 9              zero
 8:0            word address, ``4c + w`` for word ``w`` of call ``c``
 =============  ================================================================================================

@@ -234,9 +234,10 @@ in memory from an earlier call or from power-up.
 --------------------
 
 The scheduler starts the four slots of timeslot ``t`` when that timeslot's ingress word is in the core domain and the
-previous four slots have ended. A slot lasts exactly 117 cycles, numbered 0 to 116 by the slot counter. At cycle 0 every
-unit takes a new token, which names a call (``call``), whether it is enabled (``valid``) or to be cleared (``clear``), and
-its ``sym32`` and ``sym24``. The estimator's token also carries the call's received and echo codes.
+previous four slots have ended. With the previous slots ended, they start about five ``clk`` cycles after the word is
+written. A slot lasts exactly 117 cycles, numbered 0 to 116 by the slot counter. At cycle 0 every unit takes a new token,
+which names a call (``call``), whether it is enabled (``valid``) or to be cleared (``clear``), and its ``sym32`` and
+``sym24``. The estimator's token also carries the call's received and echo codes.
 
 The units stand in this order, each a slot behind the one before it.
 
@@ -431,8 +432,11 @@ lost after recovery. A call that was enabled before ``core_srst`` restarts only 
 bit, which clears its words.
 
 Memories are not reset. Every memory request and the enable of every SRAM wrapper's clock gate come from flip-flops
-that ``rst_n`` and ``core_srst`` clear, so a reset asserted during a cycle cancels that cycle's accesses before the edge that would take
-them. A write cut this way leaves its word unchanged, and no word is ever partly written.
+that ``rst_n`` and ``core_srst`` clear, so ``core_srst`` set during a cycle cancels that cycle's accesses before the edge
+that would take them. A write cut this way leaves its word unchanged, and no word is ever partly written. ``rst_n`` is
+asynchronous and reaches those flip-flops at different times, so asserted while the units or the host access memory it
+can leave any word of those macros undefined. After ``rst_n`` the host writes M1 words 0 to 2 and the idle byte of every
+call again.
 
 6.3 Crossings
 -------------

@@ -127,8 +127,9 @@ Figure              Run               Meaning
 ==================  ================  ===========================================================================
 ``slot_cycles``     ``workload``      ``SLOT_MAX`` read through the ring after the last frame
 ``decoded_calls``   ``workload``      calls whose every byte matched in every frame of the case
-``mbist_cycles``    ``mbist``         core cycles from the start command's load to the middle of the last two
-                                      status reads, one seeing the test running and one seeing it done
+``mbist_cycles``    ``mbist``         core cycles from the start command's load to the middle of the loads of
+                                      two status reads, one answered running and the next done; not the run's
+                                      length (section 3)
 ==================  ================  ===========================================================================
 
 1.6 Checks on memory words and the slot monitor
@@ -388,6 +389,8 @@ The bench covers the following only in part or not at all.
   words differ under that fault). No run combines ``hold_residual`` 1 with ``adapt`` 0, which the unit tests of the
   model cover, and no word 2 write is aimed at the cycles around the call's BMU read, whose order the interface
   description leaves free (section 3.3).
+- ``mbist_cycles`` is taken from the loads of two status reads, not from the cycle in which MBIST ends, so it bounds
+  the run's length to within 10% of 72,000 cycles and does not measure it.
 - Scan shift is not part of this bench. Test mode is run with ``scan_en`` at 0 and ``clk`` at the ring clock's rate.
 - No input reaches the time-out branch of the host memory engine, the default state of the MBIST controller or the
   zero arm of the lane's history select, whose index is at most 56. These lines stay uncovered, and sign-off's coverage
@@ -501,10 +504,10 @@ netlist of the layout listed there. The reset check's time is that of the same c
 ===============  =================================================================================  ========
 Part             Figure                                                                             Run time
 ===============  =================================================================================  ========
-``mbist``        pass, ``mbist_cycles`` 71,373, 14 macros with 5,120 BIST writes and reads each,    1,093 s
+``mbist``        pass, about 72,000 cycles, 14 macros with 5,120 BIST writes and reads each,        1,093 s
                  no timing check failed after reset (30 on synchronizer first stages)
 ``mbist_fault``  pass, fault in S5 (bit 37 of ``A_DOUT`` held high) reported as fail bit 11 alone,  448 s
-                 then cleared by a second start; ``mbist_cycles`` 71,373 for both starts, 10,240
+                 then cleared by a second start; about 72,000 cycles for both starts, 10,240
                  BIST writes and reads in each macro
 ``check-scan``   pass, 6,334 flip-flops in 7 chains of 904 to 905 in the traced order, netlist and  2 s
                  DEF agree, 1,875 shift cycles at 40 ns

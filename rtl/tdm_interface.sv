@@ -127,8 +127,10 @@ module tdm_interface (
     // ------------------------------------------------------------------------
     // A head word tagged up to seven timeslots ahead waits for its timeslot,
     // which is normal after a start, and is not an underrun. Any other tag
-    // is stale and is dropped at once, one word per bit period, so the FIFO
-    // realigns within a timeslot after a frame jump.
+    // is stale and is dropped at once, one word per bit period. After a
+    // frame pulse that moves the count, a head word that looks ahead waits
+    // and the FIFO can fill, so the stream follows the new count within 12
+    // timeslots (interface description, section 2).
     assign timeslot_load = frame_locked && (bit_count[2:0] == 3'd6);
     assign next_timeslot = timeslot + 5'd1;
     assign egress_tag    = egress_data[36:32];

@@ -95,7 +95,7 @@ With 1,100 ring periods (116.5 us) both passed.
   of the draw were first caught at vector frame 26 of these cases and one at frame 28.
 - ``rst_tdm`` cannot release one frame earlier without moving the checks made while ``tdm_srst`` is set, which end
   after timeslot 20 of frame 3.
-- The MBIST run's 71,373 cycles are the design's.
+- The MBIST run's length, about 72,000 cycles, is the design's.
 
 5 Results
 =========

@@ -28,10 +28,10 @@ The table gives the figures of run N1.
 ===============  ======  ================================================================================  ========
 Run              Result  Figures                                                                           Time
 ===============  ======  ================================================================================  ========
-``mbist``        pass    ``mbist_cycles`` 71,373 (4,818.8 us simulated, 167 ring commands, 3,840 highway   1,093 s
+``mbist``        pass    about 72,000 cycles (4,818.8 us simulated, 167 ring commands, 3,840 highway       1,093 s
                          bytes checked), 5,120 BIST writes and reads in each of the 14 macros
 ``mbist_fault``  pass    fault in S5 (``+fault_macro=11``), fail bit 11 alone, cleared by a second start;  448 s
-                         ``mbist_cycles`` 71,373 twice (1,367.8 us simulated, 204 ring commands),
+                         about 72,000 cycles for each start (1,367.8 us simulated, 204 ring commands),
                          10,240 BIST writes and reads in each macro
 ``check-scan``   pass    6,334 flip-flops in 7 chains of 904 to 905, netlist and DEF agree, 1,875          2 s
                          cycles at 40 ns
@@ -125,10 +125,10 @@ errors`` in ``mbist``), which sample the pins at the falling edge of ``clk`` and
 ====================  ==========  =======  =========================================================================
 Run                   Result      Time     Figures
 ====================  ==========  =======  =========================================================================
-``mbist``             pass        980 s    71,373 cycles, 5,120 BIST writes and reads in each of the 14 macros, no
-                                           timing check failure after reset but 12 on synchronizer first stages
-``mbist_fault`` (S5)  pass        402 s    only S5's fail bit set, 71,373 cycles for each start, 10,240 BIST writes
-                                           and reads in each macro
+``mbist``             pass        980 s    about 72,000 cycles, 5,120 BIST writes and reads in each of the 14 macros,
+                                           no timing check failure after reset but 12 on synchronizer first stages
+``mbist_fault`` (S5)  pass        402 s    only S5's fail bit set, about 72,000 cycles for each start, 10,240 BIST
+                                           writes and reads in each macro
 ====================  ==========  =======  =========================================================================
 
 The two dangling clock leaf buffers are a finding of the layout: they cost two cells and their input load, and the
@@ -145,10 +145,10 @@ whole sign-off run S4 have the same SHA-256 as those of L7, so the result holds 
 ====================  ==========  =======  =========================================================================
 Run                   Result      Time     Figures
 ====================  ==========  =======  =========================================================================
-``mbist``             pass        1264 s   71,373 cycles, 5,120 BIST writes and reads in each of the 14 macros, no
-                                           timing check failure after reset but 35 on synchronizer first stages
-``mbist_fault`` (S5)  pass        551 s    only S5's fail bit set, 71,373 cycles for each start, 10,240 BIST writes
-                                           and reads in each macro
+``mbist``             pass        1264 s   about 72,000 cycles, 5,120 BIST writes and reads in each of the 14 macros,
+                                           no timing check failure after reset but 35 on synchronizer first stages
+``mbist_fault`` (S5)  pass        551 s    only S5's fail bit set, about 72,000 cycles for each start, 10,240 BIST
+                                           writes and reads in each macro
 ====================  ==========  =======  =========================================================================
 
 The SDF step named 11 clock leaf buffers without loads in this layout (two in run N2). Each ECO round chooses the
@@ -166,10 +166,10 @@ its final DEF and netlist have the same SHA-256 as S5's, so the result holds for
 ====================  ==========  =======  =========================================================================
 Run                   Result      Time     Figures
 ====================  ==========  =======  =========================================================================
-``mbist``             pass        1121 s   71,373 cycles, 5,120 BIST writes and reads in each of the 14 macros, no
-                                           timing check failure after reset but 32 on synchronizer first stages
-``mbist_fault`` (S5)  pass        487 s    only S5's fail bit set, 71,373 cycles for each start, 10,240 BIST writes
-                                           and reads in each macro
+``mbist``             pass        1121 s   about 72,000 cycles, 5,120 BIST writes and reads in each of the 14 macros,
+                                           no timing check failure after reset but 32 on synchronizer first stages
+``mbist_fault`` (S5)  pass        487 s    only S5's fail bit set, about 72,000 cycles for each start, 10,240 BIST
+                                           writes and reads in each macro
 scan shift            pass        3 s      6,430 flip-flops in 7 chains of 918 to 919, 4,733 cycles at 40 ns
 reset outputs         pass                 ``tdm_tx``, ``ring_sdo`` and ``alarm`` known for 3 frames after reset
 ====================  ==========  =======  =========================================================================

@@ -57,7 +57,7 @@ measured figure and the run that gave it, and, below the line, the targets of re
 | Signal wire on TopMetal1 and TopMetal2 | 0 um | 0 um | S13 |
 | Scan chains | 7, within 5% | 7 chains of 918 to 919, rising-edge heads and tails, ordered by the clock tree, shifted end to end on the final netlist | S13, `make check-scan` |
 | Outputs after reset | no unknown control output | none on the final netlist | S13, `make check-reset-netlist` |
-| MBIST | all 14 macros, simulated on the final netlist | 71,373 cycles, no fail, 5,120 BIST writes and reads in each macro, with the slow-corner SDF of the sign-off extraction (N9); a planted read-data fault reported for its macro alone (N10) | N9, N10 on S13's build |
+| MBIST | all 14 macros, simulated on the final netlist | about 72,000 cycles, no fail, 5,120 BIST writes and reads in each macro, with the slow-corner SDF of the sign-off extraction (N9); a planted read-data fault reported for its macro alone (N10) | N9, N10 on S13's build |
 | Coverage | 90% of lines and branches | 99.6% and 99.4% (99.5% and 99.2% by the main bench alone) | S13 |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 (main bench and its extra bench); 22 of 30 by the main bench alone | S13 |
 | Faults of change C4 | each caught by the main bench | 3 of 3 caught | S13 |
