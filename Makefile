@@ -8,7 +8,7 @@ NAME  := pcmrx
 
 export BUILD NAME
 
-.PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-sources clock-report clock-breakdown hold-report doc-images doc-pads FORCE
+.PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-sources clock-report clock-breakdown hold-report port-paths doc-images doc-pads FORCE
 
 all: place
 
@@ -123,6 +123,35 @@ hold-report: $(BUILD)/pnr/final.def
 	        || { echo "hold-report: $$0 $$1 FAILED, see $(HOLD_DIR)/$$0_$$1.log"; exit 1; }'
 	@python3 scripts/hold_table.py $(HOLD_DIR)/hold_cells.txt \
 	    $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(HOLD_DIR)/$(mode)_$(corner).tsv))
+
+# ----------------------------------------------------------------------------
+# Output port paths
+# ----------------------------------------------------------------------------
+# Arrival, required time and slack of the tdm_tx paths, setup and hold, in
+# every mode and corner that times them, from the final layout. PORT_SDC_DIR
+# times the same layout under another copy of the constraints. Fails on a
+# missing figure or a negative slack.
+PORT_DIR     ?= $(BUILD)/checks/ports
+PORT_SDC_DIR ?= constraints
+PORT_NAMES   ?= tdm_tx*
+PORT_COUNT   ?= 4
+PORT_MODES   := func mbist
+
+port-paths: $(BUILD)/pnr/final.def
+	@mkdir -p $(PORT_DIR)
+	@for mode in $(PORT_MODES); do for corner in $(CLOCK_CORNERS); do echo $$mode $$corner; done; done | \
+	    xargs -P 3 -n 2 sh -c 'PORT_DEF=$(BUILD)/pnr/final.def PORT_SPEF=$(BUILD)/pnr/final.$$1.spef \
+	        PORT_MODE=$$0 PORT_CORNER=$$1 PORT_SDC_DIR=$(PORT_SDC_DIR) PORT_NAMES="$(PORT_NAMES)" \
+	        $(OPENROAD) -exit -no_init -no_splash scripts/port_paths.tcl > $(PORT_DIR)/$$0_$$1.log 2>&1 \
+	        || { echo "port-paths: $$0 $$1 FAILED, see $(PORT_DIR)/$$0_$$1.log"; exit 1; }'
+	@for mode in $(PORT_MODES); do for corner in $(CLOCK_CORNERS); do \
+	    grep '^port: ' $(PORT_DIR)/$${mode}_$${corner}.log; done; done | tee $(PORT_DIR)/ports.txt
+	@expected=$$(( $(words $(PORT_MODES)) * $(words $(CLOCK_CORNERS)) * $(PORT_COUNT) * 2 )); \
+	    found=$$(grep -c '^port: ' $(PORT_DIR)/ports.txt); \
+	    test $$found -eq $$expected || { echo "port-paths: FAIL, $$found figures where $$expected were due"; exit 1; }
+	@awk '$$6 != "arrival" || $$8 != "required" || $$10 != "slack" { print "port-paths: FAIL, unread line: " $$0; bad = 1; next } \
+	    $$11 + 0 < 0 { printf "port-paths: FAIL, %s %s %s %s slack %s ns\n", $$2, $$3, $$4, $$5, $$11; bad = 1 } \
+	    END { if (!bad) print "port-paths: every slack met"; exit bad }' $(PORT_DIR)/ports.txt
 
 # ----------------------------------------------------------------------------
 # Pictures and tables for the documents

@@ -597,7 +597,10 @@ path about 2 ns of slack and still leaves about 5.5 ns for the input setup. The 
 A_ADDR at the slow corner) is met with hold buffers.
 
 The port budgets are the specification's: TDM inputs 200 ns and outputs 220 ns to ``tdm_bclk``, ring inputs 45 ns and
-outputs 50 ns to ``ring_clk``, scan ports 18 ns to ``clk`` in shift mode, each port with a 10 pF board load.
+outputs 50 ns to ``ring_clk``, scan ports 18 ns to ``clk`` in shift mode, each port with a 10 pF board load. The TDM
+inputs count from the rising edge and are captured at the falling edge. ``tdm_tx`` changes on the rising edge and the far
+end samples it at the falling edge, so its 220 ns count back from that edge and leave 24.1 ns from the rising edge at the
+pin to ``tdm_tx`` at its pin.
 ``scan_en`` changes from 10 to 18 ns after a rising ``clk`` edge in shift mode, and is timed for setup and hold to every
 scan flip-flop and register clock gate. The output
 pad (``sg13g2_IOPadOut16mA``) drives 10 pF in about 4.2 ns.
