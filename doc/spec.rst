@@ -490,7 +490,7 @@ over 240 um away has its registers split into groups, each within 240 um of its 
 that reaches further in two with 2-means seeded by its two farthest registers (``flow/gate_copies.tcl``). The gate
 moves to the median of its largest group, and each other group gets a copy of the gate at its median, named
 ``<gate>_copy<k>``, on the same clock, enable and test enable nets. The 60 um left below the 300 um limit
-(``gate_reach``) covers the moves of legalization and the later repair. In the release layout 31 gates move and 58
+(``gate_reach``) covers the moves of legalization and the later repair. In release 2.2's layout 31 gates move and 58
 gates get 82 copies, so 644 register and wrapper read gates stand where the netlist has 562, and no gate reaches a
 register over 255 um.
 

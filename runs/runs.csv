@@ -81,3 +81,13 @@ gates_n10,2026-12-23,73810f8,gates-run,,,,,,,,make gates-run TEST=mbist_fault on
 clock_report_r2,2026-12-23,b206df5,clock-report,,,,,,,,make clock-report and clock-breakdown on G3's build (final DEF as S13): spread 0.663 ns in func and shift at the slow corner; no gate over 300 um (largest 255 um)
 route_loss_r2,2026-12-23,b206df5,route-loss,0.334,,0.086,2788,,,,make route-loss on G3's build: worst setup +0.334 ns global and +0.503 ns detailed; 2 of 20 worst setup endpoints moved by over 0.15 ns (largest 0.191 ns)
 ci_ci6,2026-12-23,9b07b28,ci,,,,,,,,.ci/run with an empty HOME on a clean clone: 10 passed; 0 failed; 1167 s beside a power run
+layout_rel22_rebuild,2026-12-23,a13c9fd,layout,0.503,,0.155,,,,,make finish on a clean checkout of release 2.2: final DEF c6ded1a5 as S13; base of runs P1 and P2
+ports_p1,2026-12-23,be73eec,port-paths,,,,,,,,make port-paths on release 2.2's layout under a13c9fd's constraints: tdm_tx setup +260.889 ns (required 268.031 ns) at the slow corner
+ports_p2,2026-12-23,be73eec,port-paths,,,,,,,,make port-paths on release 2.2's layout under bb42f09's constraints: tdm_tx setup +16.742 ns (required 23.891 ns against the falling edge) at the slow corner
+signoff_s14,2026-12-23,bb42f09,signoff,0.518,0.000,0.149,2774,0,27428,760439,release run of release 2.3 from a clean checkout; SIGNOFF PASS with 30 checks; power 24.89 mW (24.5 mW target missed; goal 33.2 mW met); own checks pass; about 44 min; final DEF 90baec4d; see ports_2_3.rst
+handoff_h9,2026-12-23,bb42f09,handoff,,,,,,,,make handoff on S14's build: every view written and checked; SDC with -clock_fall on tdm_tx
+checks_n11,2026-12-23,bb42f09,checks-final,,,,,,,,make checks-final on S14's build: timed MBIST 1034 s and mbist_fault 353 s pass; scan shift and reset outputs pass
+ports_p3,2026-12-23,be73eec,port-paths,,,,,,,,make port-paths on S14's build: every slack met; tdm_tx setup +16.742 ns at the slow corner; fails with a 240 ns output delay (-3.094 ns)
+clock_report_r3,2026-12-23,bb42f09,clock-report,,,,,,,,make clock-report and clock-breakdown on S14's build: spread 0.827 ns in func and shift at the slow corner; no gate over 300 um (largest 248 um)
+hold_report_k3,2026-12-23,bb42f09,hold-report,,,,,,,,make hold-report on S14's build: 1382 hold cells (831 functional; 455 SRAM pins; 26 chain links); over the 980 target
+route_loss_r3,2026-12-23,bb42f09,route-loss,0.448,,0.032,2774,,,,make route-loss on S14's build: worst setup +0.448 ns global and +0.519 ns detailed; 2 of 20 worst setup endpoints moved by over 0.15 ns (largest 0.179 ns)
