@@ -143,9 +143,10 @@ see `doc/integration.rst`), `make doc-pads`, `make doc-images`, `make bench`, `m
 the final netlist), `make clock-report` (insertion delay and spread at the registers of `clk`, free and behind clock
 gates, in every mode and corner, with the spread held to 1.0 ns at the slow corner in func and shift),
 `make clock-breakdown` (arrivals of `clk` by group, region and depth, and the gates' reach), `make hold-report` (each
-hold cell's worst path in every mode and corner, by class), `make route-loss` (the
+hold cell's worst path in every mode and corner, by class), `make port-paths` (arrival, required time and slack of the
+`tdm_tx` paths in func and mbist at every corner, failing on a negative slack), `make route-loss` (the
 worst endpoints of the routed layout timed again on its global route) and `make signoff` (the whole sign-off of
-release 2.2: synthesis, layout and GDS as
+release 2.3: synthesis, layout and GDS as
 their inputs require, the sign-off command with `--record`, and the own checks of the final netlist and layout).
 `scripts/power_breakdown.py POWER_DIR NETLIST` sums sign-off's power of each instance by unit. `build/` may be a link to a
 cache folder.
