@@ -91,3 +91,4 @@ ports_p3,2026-12-23,be73eec,port-paths,,,,,,,,make port-paths on S14's build: ev
 clock_report_r3,2026-12-23,bb42f09,clock-report,,,,,,,,make clock-report and clock-breakdown on S14's build: spread 0.827 ns in func and shift at the slow corner; no gate over 300 um (largest 248 um)
 hold_report_k3,2026-12-23,bb42f09,hold-report,,,,,,,,make hold-report on S14's build: 1382 hold cells (831 functional; 455 SRAM pins; 26 chain links); over the 980 target
 route_loss_r3,2026-12-23,bb42f09,route-loss,0.448,,0.032,2774,,,,make route-loss on S14's build: worst setup +0.448 ns global and +0.519 ns detailed; 2 of 20 worst setup endpoints moved by over 0.15 ns (largest 0.179 ns)
+ci_ci7,2026-12-23,92d8ecc,ci,,,,,,,,.ci/run with an empty HOME on a clean clone: 10 passed; 0 failed; 591 s alone on the machine

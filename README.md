@@ -76,7 +76,7 @@ the targets of releases 2.1 and 2.2.
 | Hold, every mode, fast corner | at least +0.10 ns | +0.149 ns | S14 |
 | Global-route overflow | recorded against release 2.1's 2,667 tracks | 2,774 tracks (release 2.2: 2,788) | S14's layout |
 | Detailed route against global route, before the ECO | within 0.15 ns on the worst endpoints | worst setup +0.448 to +0.519 ns; 2 of the 20 worst setup endpoints moved by over 0.15 ns (largest 0.179 ns), missed | `make route-loss` (R3) on S14's build |
-| CI | within 20 minutes | 1,167 s (CI-6, met); 1,210 s in CI-5, 10 s over | CI runs CI-6 and CI-5 |
+| CI | within 20 minutes | 591 s (CI-7, met; 1,167 s in CI-6 and 1,210 s in CI-5 on the earlier machine) | CI runs CI-7, CI-6 and CI-5 |
 
 ## State
 
@@ -104,8 +104,6 @@ Open:
   builder took a tree with nearly all buffer leaves (715 leaves; release 2.2 had 1,269, 740 of them inverters), and the
   spread at the registers grew from 0.663 to 0.827 ns (`runs/ports_2_3.rst`, part 3). Why the builder took that tree
   was not analysed.
-- CI sits at the edge of its 20 minutes: 1,167 s in CI run CI-6 and 1,210 s in CI-5, at the load of other runs beside
-  it. The coverage and mutant run sets it, with four testbench compiles of 12 to 15.5 minutes each on one core.
 - Detailed routing still departs from the global route at single endpoints, less than in release 2.1: 2 of the 20
   worst setup endpoints moved by over 0.15 ns, the largest by 0.179 ns, on SRAM read paths whose clocks the estimate
   puts 0.24 to 0.39 ns late.
@@ -131,9 +129,9 @@ It runs three lanes side by side: sign-off on the sources in two runs (`lock`, `
 tests, synthesis, the layout through global placement, the floorplan and scan target check, the scan shift and
 reset-output simulations, equivalence of the placed netlist with the RTL and early sign-off of the placed design. Each
 step keeps its log in `build/ci/`, and the script closes with each step's verdict and time and fails if any step
-failed. On a clean clone of commit 9b07b28 (release 2.2's records) with an empty `HOME` it passed all ten steps in
-1,167 s (CI run CI-6), and on commit 8f3f072 in 1,210 s (CI run CI-5, at a load average of 7 to 18 beside layout
-runs), against 2,110 s when the steps ran one after another (CI run CI-4). CI
+failed. On a clean clone of commit 92d8ecc (release 2.3's records) with an empty `HOME` it passed all ten steps in
+591 s (CI run CI-7, alone on the machine). On the earlier machine it took 1,167 s on commit 9b07b28 (CI-6) and 1,210 s
+on commit 8f3f072 (CI-5, beside layout runs), against 2,110 s when the steps ran one after another (CI-4). CI
 runs are named CI-n, apart from the specification's changes C1 to C5.
 
 Other targets: `make synth`, `make place`, `make layout` (to the filled, seal-ringed GDS), `make handoff` (GDS, LEF,
