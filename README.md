@@ -34,7 +34,8 @@ Release 2.3 is signed off. Whole sign-off run S14, `make signoff` on a clean che
 (`doc/release_2.3.rst`, `runs/ports_2_3.rst`), ended with `SIGNOFF PASS` with 30 checks passed, and its own checks
 passed. The figures below come from that run and commit unless the table names another run or script; the runs on
 S14's build (H9, N11, P3, R3, K3) used the committed scripts of later commits where they name them. The commits after
-bb42f09 change documents, the RTL's comments, the `tdm_tx` path report and `eco/`, not the design or the layout. The
+bb42f09 change documents, the RTL's comments, the `tdm_tx` path report and `eco/`, not the design or the layout: CI run
+CI-7 at 92d8ecc rebuilt a synthesized netlist and a placed DEF identical in SHA-256 to S14's. The
 table gives each target of the specification with its measured figure and the run that gave it, and, below the line,
 the targets of releases 2.1 and 2.2.
 
