@@ -8,7 +8,7 @@ NAME  := pcmrx
 
 export BUILD NAME
 
-.PHONY: all ci model-test antenna-report-test early equiv-placed signoff signoff-sources clock-report clock-breakdown hold-report port-paths doc-images doc-pads FORCE
+.PHONY: all ci model-test antenna-report-test deck-test early equiv-placed signoff signoff-sources clock-report clock-breakdown hold-report port-paths doc-images doc-pads FORCE
 
 all: place
 
@@ -29,6 +29,13 @@ model-test:
 # The ECO's antenna report reader on good and broken reports
 antenna-report-test:
 	tclsh scripts/check_antenna_report.tcl
+
+# The own TopMetal2 deck on layouts that break rule TM2.bR and on some that
+# keep it
+DECK_TEST_DIR ?= $(BUILD)/deck_test
+
+deck-test:
+	klayout -b -r scripts/deck_test.py -rd work=$(DECK_TEST_DIR) -rd deck=decks/topmetal2.drc
 
 # Constraints and placement of the placed design, every mode and corner
 early: $(BUILD)/pnr/4_place.def

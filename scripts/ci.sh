@@ -84,6 +84,7 @@ signoff_early() {
 layout_lane() {
     taskset -cp "$layout_cpus" "$BASHPID" > /dev/null || return 1
     step model-tests        make --no-print-directory model-test
+    step topmetal2-deck     make --no-print-directory deck-test
     step synthesis          make --no-print-directory synth SYNTH_THREADS=$layout_cores
     step placement          make --no-print-directory place PNR_THREADS=$layout_cores
     step floorplan-targets  make --no-print-directory pnr-check
@@ -105,7 +106,7 @@ wait
 # ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
-steps=(model-tests sources-bench sources-mutants synthesis placement floorplan-targets
+steps=(model-tests topmetal2-deck sources-bench sources-mutants synthesis placement floorplan-targets
        scan-shift reset-outputs equivalence early-signoff)
 passed=0
 failed=0
