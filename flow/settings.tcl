@@ -117,9 +117,13 @@ set supply_pad_gap     2.0
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# The core ring's two loops are 10 um wide and run the core's length side by
+# side, so on TopMetal2 they stand 5.0 um apart, as rule TM2.bR of the
+# SG13G2 layout rules (section 5.25) asks beside lines wider than 5.0 um
+# over runs of more than 50 um (decks/topmetal2.drc).
 set rail_width         0.44
 set ring_width         10.0
-set ring_spacing       4.0
+set ring_spacing       5.0
 set ring_core_offset   6.0
 set top1_width         6.0
 set top1_pitch         60.48
