@@ -92,3 +92,12 @@ clock_report_r3,2026-12-23,bb42f09,clock-report,,,,,,,,make clock-report and clo
 hold_report_k3,2026-12-23,bb42f09,hold-report,,,,,,,,make hold-report on S14's build: 1382 hold cells (831 functional; 455 SRAM pins; 26 chain links); over the 980 target
 route_loss_r3,2026-12-23,bb42f09,route-loss,0.448,,0.032,2774,,,,make route-loss on S14's build: worst setup +0.448 ns global and +0.519 ns detailed; 2 of 20 worst setup endpoints moved by over 0.15 ns (largest 0.179 ns)
 ci_ci7,2026-12-23,92d8ecc,ci,,,,,,,,.ci/run with an empty HOME on a clean clone: 10 passed; 0 failed; 591 s alone on the machine
+deck_d1,2026-12-24,492dfff,deck,,,,,,,,decks/topmetal2.drc on release 2.3's GDS rebuilt by make layout (final DEF 90baec4d as S14): 2 TM2.bR markers at (1684.80; 344.88) and (1684.80; 1711.44)
+deck_d2,2026-12-24,6dba0e4,signoff-drc,,,,,,,,signoff run --only drc with the own deck on D1's build: FAIL; own/topmetal2/TM2.bR 2 markers; main and density rules pass
+signoff_s15,2026-12-24,bf10c9a,signoff,0.606,0.000,0.151,2594,0,27428,756657,release run of release 2.4 from a clean checkout; SIGNOFF PASS with 30 checks; own deck 0 TM2.bR markers; power 26.04 mW (24.5 mW target missed; goal 33.2 mW met); own checks pass; 87 min beside D2; final DEF 76d216a7
+handoff_h10,2026-12-24,bf10c9a,handoff,,,,,,,,make handoff on S15's build: every view written; LEF and SDC as release 2.3; own deck 0 markers on its GDS (D3)
+checks_n12,2026-12-24,bf10c9a,checks-final,,,,,,,,make checks-final on S15's build: timed MBIST 2446 s and mbist_fault 902 s pass beside other runs; scan shift and reset outputs pass
+ports_p4,2026-12-24,bf10c9a,port-paths,,,,,,,,make port-paths on S15's build: every slack met; tdm_tx setup +16.663 ns at the slow corner
+clock_report_r4,2026-12-24,bf10c9a,clock-report,,,,,,,,make clock-report and clock-breakdown on S15's build: spread 0.860 ns in func and shift at the slow corner; 1 gate over 300 um (306 um)
+hold_report_k4,2026-12-24,bf10c9a,hold-report,,,,,,,,make hold-report on S15's build: 1166 hold cells (603 functional; 455 SRAM pins; 41 chain links); over the 980 target
+route_loss_r4,2026-12-24,bf10c9a,route-loss,0.505,,,2594,,,,make route-loss on S15's build: worst setup +0.505 ns global and +0.607 ns detailed; 1 of 20 worst setup endpoints moved by over 0.15 ns (0.223 ns)
