@@ -7,9 +7,11 @@
 # SG13G2_os_layout_rules.pdf, section 5.25, TopMetal2): where at least one
 # of two TopMetal2 lines is wider than 5.0 um and they run side by side for
 # more than 50.0 um, they stand at least 5.0 um apart. It is one of the
-# kit's recommended rules, which the sign-off run's deck leaves out, so this
-# deck holds the chip to it. The three values are read from the kit's rule
-# table ($PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/
+# kit's recommended rules. The kit's main deck, which sign-off runs with its
+# recommended rules, checks it shielded and so misses pairs of two wide
+# lines; this deck looks through other shapes. The three values are read
+# from the kit's rule table
+# ($PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/
 # sg13g2_tech_default.json), keys TM2_bR, TM2_bR_w and TM2_bR_cr; a missing
 # table or key stops the deck with an error. Drawn TopMetal2 (134/0) is
 # checked outside inductor regions (IND, 27/0), as the rule states; fill

@@ -22,12 +22,13 @@ over a parallel run of more than 50 um. The ring still fits in the 40 um that th
 2 The rule and its deck
 =======================
 
-Sign-off's DRC runs the kit's main rules, which leave the recommended rules out. ``decks/topmetal2.drc`` holds the
-sealed, filled chip to TM2.bR; sign-off runs it among its decks (``signoff/pcmrx.toml``, ``[decks] own``), and its
-item is ``own/topmetal2/TM2.bR``. The deck reads the rule's three values from the kit's rule table and stops with an
-error when the table or a key is missing. It compares every TopMetal2 edge with every wide line's edge and looks
-through other shapes: a shielded comparison, in which each wide line stands on both inputs, finds no pair of two
-wide lines.
+Sign-off's DRC runs the kit's main deck with its recommended rules switched on, TM2.bR among them. The kit's TM2.bR
+check is a shielded separation check, in which each wide line stands on both inputs; it finds no pair of two wide
+lines, so it passed release 2.3's ring (D2 below). ``decks/topmetal2.drc`` holds the sealed, filled chip to TM2.bR;
+sign-off runs it among its decks (``signoff/pcmrx.toml``, ``[decks] own``), and its item is
+``own/topmetal2/TM2.bR``. The deck reads the rule's three values from the kit's rule table and stops with an error
+when the table or a key is missing. It compares every TopMetal2 edge with every wide line's edge and looks through
+other shapes.
 
 ``make deck-test`` (``scripts/deck_test.py``, a CI step from commit 6dba0e4) runs the deck on ten small cases: pairs
 of wide lines 4.0 and 5.0 um apart, runs of 50 and 51 um, lines 5.0 and 5.02 um wide, a wide and a narrow line, a
@@ -43,7 +44,8 @@ D1: the deck on release 2.3's GDS            2 markers, at (1684.80, 344.88) and
 (``make layout`` at 492dfff; final DEF       two loops' TopMetal2 sides, 4.0 um apart
 SHA-256 ``90baec4dcf77bc96...``, S14's)
 D2: ``signoff run --only drc`` on that       ``FAIL``, 4 of 5 items: ``own/topmetal2/TM2.bR``, 2 markers at the same
-build, with the deck configured              places; the kit's main and density rules pass
+build, with the deck configured              places; the kit's main deck (its shielded TM2.bR check found 0
+                                             markers) and density rules pass
 S15: ``make signoff`` on a clean checkout    ``SIGNOFF PASS``, 30 checks; the deck found 0 markers (sign-off's
 of bf10c9a                                   ``drc/own0.log``); own checks pass
 D3: the deck on H10's ``pcmrx.gds``          0 markers
@@ -151,4 +153,7 @@ byte for byte.
 - Detailed routing departs from the global route at single endpoints: 1 of the 20 worst setup endpoints moved by over
   0.15 ns (0.223 ns).
 - At a release the mutant check counts the main bench alone, 22 of 30, below the bar of 26.
-- The deck holds the chip to TM2.bR alone; the kit's other recommended rules were not run on the chip.
+- The kit's extra deck, which a release run over 10,000 cells leaves out (``extra_rules = false``), was not run on
+  the chip, and with it the recommended pad rules Pad.aR, Pad.bR, Pad.dR, Pad.d1R, Pad.gR, Pad.jR and Pad.kR.
+- The main deck's recommended rule Pad.fR marks 877 places where a bond pad meets its I/O cell (S15's DRC notes);
+  sign-off does not count markers inside the I/O cells, and they were not analysed.

@@ -93,8 +93,8 @@ hold_report_k3,2026-12-23,bb42f09,hold-report,,,,,,,,make hold-report on S14's b
 route_loss_r3,2026-12-23,bb42f09,route-loss,0.448,,0.032,2774,,,,make route-loss on S14's build: worst setup +0.448 ns global and +0.519 ns detailed; 2 of 20 worst setup endpoints moved by over 0.15 ns (largest 0.179 ns)
 ci_ci7,2026-12-23,92d8ecc,ci,,,,,,,,.ci/run with an empty HOME on a clean clone: 10 passed; 0 failed; 591 s alone on the machine
 deck_d1,2026-12-24,492dfff,deck,,,,,,,,decks/topmetal2.drc on release 2.3's GDS rebuilt by make layout (final DEF 90baec4d as S14): 2 TM2.bR markers at (1684.80; 344.88) and (1684.80; 1711.44)
-deck_d2,2026-12-24,6dba0e4,signoff-drc,,,,,,,,signoff run --only drc with the own deck on D1's build: FAIL; own/topmetal2/TM2.bR 2 markers; main and density rules pass
-signoff_s15,2026-12-24,bf10c9a,signoff,0.606,0.000,0.151,2594,0,27428,756657,release run of release 2.4 from a clean checkout; SIGNOFF PASS with 30 checks; own deck 0 TM2.bR markers; power 26.04 mW (24.5 mW target missed; goal 33.2 mW met); own checks pass; 87 min beside D2; final DEF 76d216a7
+deck_d2,2026-12-24,6dba0e4,signoff-drc,,,,,,,,signoff run --only drc with the own deck on D1's build: FAIL; own/topmetal2/TM2.bR 2 markers; main and density rules pass; the kit's main deck ran with its recommended rules (drc/back.log: RECOMMENDED enabled: true; Executing rule TM2.bR) and its shielded TM2.bR check found 0 markers
+signoff_s15,2026-12-24,bf10c9a,signoff,0.606,0.000,0.151,2594,0,27428,756657,release run of release 2.4 from a clean checkout; SIGNOFF PASS with 30 checks; own deck 0 TM2.bR markers; kit's main deck run with its recommended rules (shielded TM2.bR 0 markers; 877 Pad.fR markers inside the I/O cells not counted); kit's extra deck not run (extra_rules = false); power 26.04 mW (24.5 mW target missed; goal 33.2 mW met); own checks pass; 87 min beside D2; final DEF 76d216a7
 handoff_h10,2026-12-24,bf10c9a,handoff,,,,,,,,make handoff on S15's build: every view written; LEF and SDC as release 2.3; own deck 0 markers on its GDS (D3)
 checks_n12,2026-12-24,bf10c9a,checks-final,,,,,,,,make checks-final on S15's build: timed MBIST 2446 s and mbist_fault 902 s pass beside other runs; scan shift and reset outputs pass
 ports_p4,2026-12-24,bf10c9a,port-paths,,,,,,,,make port-paths on S15's build: every slack met; tdm_tx setup +16.663 ns at the slow corner

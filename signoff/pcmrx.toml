@@ -113,9 +113,11 @@ reason = "the 10 pF board load of the specification lies above the output pad's 
 # ----------------------------------------------------------------------------
 # The kit's extra rules are left out, as a release run of over 10,000 cells
 # does; the main rules and the density rules of the locked limits stay.
-# The kit's recommended rule TM2.bR (TopMetal2 space beside wide lines),
-# which the main rules leave out, runs in the project's own deck
-# (decks/topmetal2.drc), whose items are own/topmetal2/TM2.bR.
+# The main rules run with the kit's recommended rules, TM2.bR (TopMetal2
+# space beside wide lines) among them, but its check there is shielded and
+# misses pairs of two wide lines. The project's own deck
+# (decks/topmetal2.drc), whose items are own/topmetal2/TM2.bR, looks
+# through other shapes.
 [decks]
 extra_rules = false
 own         = ["decks/topmetal2.drc"]

@@ -110,7 +110,10 @@ Open:
   300 um of release 2.2's target; its cause was not analysed.
 - Detailed routing still departs from the global route at single endpoints: 1 of the 20 worst setup endpoints moved by
   over 0.15 ns (0.223 ns), on SRAM read paths.
-- `decks/topmetal2.drc` holds the chip to TM2.bR alone; the kit's other recommended rules were not run on the chip.
+- The kit's extra deck, which a release run over 10,000 cells leaves out (`extra_rules = false`), was not run on the
+  chip, and with it the recommended pad rules Pad.aR, Pad.bR, Pad.dR, Pad.d1R, Pad.gR, Pad.jR and Pad.kR.
+- The main deck's recommended rule Pad.fR marks 877 places where a bond pad meets its I/O cell (S15's DRC notes);
+  sign-off does not count markers inside the I/O cells, and they were not analysed.
 - At the SRAM pins the macros' input hold at the fast corner exceeds the clock lead there plus a register's
   clock-to-output (455 hold cells in releases 2.4 and 2.3, 238 in 2.2).
 - In attempt G2 a gate moved to its registers ended 1.7 mm from them after the tree stage's own reach check, by a later
